@@ -55,7 +55,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short",
+      "+test=settings",
+      "+test=backpressure",
+      "+test=order",
+      "+test=reset_core"
     ],
     "instance": "dut.u_lane0"
   },

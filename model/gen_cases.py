@@ -415,6 +415,13 @@ def case_short():
         case.document(tokens)
     for tokens in mixed[24:]:
         case.document(tokens)
+
+    # a full query from the other query buffer
+    second = Query(rng, 32, 10, 32)
+    tail = [random_tokens(rng, rng.randint(1, 5), 32) for _ in range(16)]
+    load(case, second, bucket_word(rng), median_threshold(second, tail, 0.25))
+    for tokens in tail:
+        case.document(tokens)
     case.end()
     return case
 
@@ -596,6 +603,17 @@ def case_order():
     case.poll_swaps()
     for tokens in probe[16:]:
         case.document([(index % 5 if index < 8 else index, codes) for index, codes in tokens])
+
+    # setups ending at quarters 0 and 2, scored on the zero-filled centroid
+    for last_at in ((3, 0), (6, 2)):
+        partial = Query(rng, 8, 9, 8)
+        case.query(partial.values, 8)
+        case.centroids(partial.centroid_values, 8, last_at=last_at)
+        case.poll_swaps()
+        for _ in range(6):
+            tokens = random_tokens(rng, rng.randint(1, 5), last_at[0] + 1)
+            tokens[0] = (last_at[0], tokens[0][1])
+            case.document(tokens)
 
     # sticky errors
     case.drain()

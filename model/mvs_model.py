@@ -365,6 +365,12 @@ class Engine:
             return
         index, quarter = position
         self.centroid_quarters.append(fields["int8"])
+
+        # a setup that ends inside a centroid sends its missing quarters as zeros
+        if fields["last"] and quarter != 3:
+            self.centroid_quarters += [[0] * 32] * (3 - quarter)
+            quarter = 3
+
         if quarter == 3:
             query = self.buffers[self.standby_buffer ^ 1]
             centroid = [value for part in self.centroid_quarters for value in part]
@@ -374,8 +380,6 @@ class Engine:
         else:
             self.next_row = (index, quarter + 1)
         if fields["last"]:
-            if quarter != 3:
-                self.table[index] = None
             if position != (self.active.centroids - 1, 3):
                 self.errors |= ERROR_SETUP_COUNT
             self.phase = PHASE_DOCS

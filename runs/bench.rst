@@ -115,11 +115,86 @@ The catch of the first one depends on a read landing in a window of about two
 ring cycles, and the third is caught by the watchdog of a hung run, which
 takes about 12 s of the per-run limit.
 
-4 Open
+4 Coverage
+==========
+
+Line and branch coverage was measured over all bench runs of each level
+together, by ``signoff run signoff/mvs_top.toml --only coverage`` and
+``signoff run signoff/mvs_lane.toml --only coverage``. The bar is 90% of the
+lines and 90% of the branches. The lane is measured inside the top bench, as
+``dut.u_lane0``, over the runs that ``designs/mvs_lane.json`` lists for it.
+
+Both levels passed at the first measurement (commit f8978ae). The figures
+before and after the changes below are given in the following table.
+
+========  ==========  ===================  ================  ================  ===============
+Level     Runs        Lines before         Branches before   Lines after       Branches after
+========  ==========  ===================  ================  ================  ===============
+mvs_top   12          99.59% (1204/1209)   99.41% (504/507)  100% (1207/1207)  100% (505/505)
+mvs_lane  6 (was 1)   99.22% (253/255)     96.00% (96/100)   100% (255/255)    100% (100/100)
+========  ==========  ===================  ================  ================  ===============
+
+The lane ran only ``workload``. Its 64-token documents give every lane a
+token, and its single query leaves the query buffers on one select, so lane 0
+never took an empty entry (``mvs_lane_decode.sv`` line 134,
+``mvs_lane_max.sv`` line 117) and never wrote or read the other buffer
+(``mvs_lane_qbuf.sv`` lines 42 and 43). The lane now also runs ``short``,
+``settings``, ``backpressure``, ``order`` and ``reset_core``, which add about
+2 s of simulation.
+
+No setup of the top ended on quarter 0 or 2 of a centroid, so the entry that
+pads such a centroid with zeros was never built (``mvs_dispatch.sv`` line
+351). ``order`` now ends two setups there, at centroid 3 quarter 0 and
+centroid 6 quarter 2, and scores six documents on each, every one with a token
+on the cut centroid. The model had left the row of a cut centroid unwritten.
+It now fills the missing quarters with zeros, as "Bangkok-MVS Interface",
+Section 2.3, states. With the model changed to repeat the last quarter
+instead, ``order`` failed at doc_id 41 (score -124 against 194).
+
+Two case items of the ring cannot be reached and are excluded in
+``signoff/mvs_top.toml``. They are listed below.
+
+=================================  ==========  ====================================================
+Place                              Item        Reason
+=================================  ==========  ====================================================
+``mvs_ring_core.sv`` line 111      default     standby writes come only from settings writes and
+                                               resends, addresses 1 to 5
+``mvs_ring_regs.sv`` line 174      default     the master copy is written only for settings
+                                               addresses 1 to 5
+=================================  ==========  ====================================================
+
+The node holds the address of a write until its response has left, and either
+reset pin clears a write still in the crossing, so no other address reaches
+them. Nothing else is left uncovered. No level has emitted Verilog, so no
+toggle figure applies.
+
+The mutant check of the lane, which CI does not run, was also run with the
+wider lane bench. It caught 29 of 30 and 15 of 20, and one control survivor
+(``mvs_lane_qbuf.sv`` line 62, the write enable of the upper half of query
+buffer 0 stuck at 0) showed that no run scored a query of more than 16 tokens
+from the second buffer. ``short`` now ends with a second 32-token query and 16
+documents on it, which catch that mutant.
+
+With these changes every run passed at both levels (``--only
+lock,design,bench``). The results of the mutant checks are given below.
+
+========  =================  =================  ============
+Level     All, caught        Control, caught    Time (-j 4)
+========  =================  =================  ============
+mvs_top   29 of 30 (bar 26)  20 of 20 (bar 14)  364 s
+mvs_lane  29 of 30 (bar 26)  16 of 20 (bar 14)  166 s
+========  =================  =================  ============
+
+The lane's four control survivors were not pursued: ``empty_q`` stuck at 0 in
+the rotate of ``mvs_lane_max.sv`` line 97, ``loop_valid`` stuck at 1 at
+``mvs_lane_mac.sv`` lines 199 and 208, and ``issue`` stuck at 1 in the query
+read of ``mvs_lane_decode.sv`` line 119. CI runs the coverage of both levels
+after the mutants of the top, which took 51 s together (lane 24 s, top 27 s).
+
+5 Open
 ======
 
-The bucket-index survivor remains. Coverage was not measured
-by the sign-off check. Gate-level simulation waits for a routed netlist. The
-bench starts every run from Verilator's zero state, so the required start from
-a random state is only exercised by the resets of ``reset_all``, not by a
-randomized initial state.
+The bucket-index survivor remains. Gate-level simulation waits for a routed
+netlist. The bench starts every run from Verilator's zero state, so the
+required start from a random state is only exercised by the resets of
+``reset_all``, not by a randomized initial state.

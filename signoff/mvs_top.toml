@@ -47,3 +47,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Settings address decodes
+# The node holds a write's address until its response has left, and either
+# reset pin clears a write still in the crossing, so no other address arrives.
+[[coverage.exclude]]
+module = "mvs_ring_core"
+text   = ["default: ;"]
+reason = "standby writes come only from settings writes and resends, addresses 1 to 5"
+
+[[coverage.exclude]]
+module = "mvs_ring_regs"
+text   = ["default: ;"]
+reason = "the master copy is written only for settings addresses 1 to 5"
