@@ -11,6 +11,8 @@ set halo_um          2.0
 set pin_layers       {M4}
 set supply_layer     M6
 set top_layer        M6
+set scan_chains      2
+set chain_limit      2400
 set orientations     {
     u_qbuf/u_buffer0_* {MY R180}
     u_qbuf/u_buffer1_* {R0 MX}
@@ -143,6 +145,56 @@ foreach inst [$block getInsts] {
     }
 }
 verdict [expr {[llength $plain] == 0 && $scan > 0}] "scan flops" "$scan scan flops, [llength $plain] plain: [lrange $plain 0 4]"
+
+# Scan chains
+# Each scan output is traced back through buffers and scan flops to its scan
+# input. Every scan flop must lie on exactly one chain.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set on_chain {}
+set lengths  {}
+set broken   {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set net   [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    set length 0
+    set reached 0
+    while {$net ne "NULL" && $length <= [llength [$block getInsts]]} {
+        if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$chain\]"} {
+            set reached 1
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            dict incr on_chain [$inst getName]
+            incr length
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    lappend lengths $length
+    if {!$reached} {
+        lappend broken $chain
+    }
+}
+set repeated [llength [dict filter $on_chain value {[2-9]*}]]
+set missing  [expr {$scan - [dict size $on_chain]}]
+set longest  [tcl::mathfunc::max {*}$lengths]
+verdict [expr {[llength $broken] == 0 && $repeated == 0 && $missing == 0 && $longest <= $chain_limit}] \
+    "scan chains" "lengths $lengths (limit $chain_limit), broken {$broken}, $missing flops off the chains, $repeated on two"
 
 if {$failures > 0} {
     puts "lane targets: $failures failed"

@@ -43,6 +43,10 @@ mkdir -p build/ci
 step "bench mvs_lane" verdict build/ci/bench_lane.log signoff/mvs_lane.toml --only lock,design,bench --out build/signoff/ci_bench_lane
 step "bench mvs_top" verdict build/ci/bench_top.log signoff/mvs_top.toml --only lock,design,bench --out build/signoff/ci_bench_top
 step "mutants mvs_top" verdict build/ci/mutants_top.log signoff/mvs_top.toml --only mutants -j 8 --out build/signoff/ci_mutants_top
+step "coverage mvs_lane" verdict build/ci/coverage_lane.log signoff/mvs_lane.toml --only coverage --out build/signoff/ci_cov_lane
+step "coverage mvs_top" verdict build/ci/coverage_top.log signoff/mvs_top.toml --only coverage --out build/signoff/ci_cov_top
+step "reset check mvs_lane" scripts/reset_check.sh mvs_lane
+step "reset check mvs_top" scripts/reset_check.sh mvs_top
 
 # Lane through global placement
 step "flow mvs_lane to placement" scripts/flow_stage.sh mvs_lane place
@@ -57,6 +61,7 @@ step "early mvs_top" verdict build/ci/early_top.log signoff/mvs_top.toml --early
 # Floorplan and scan targets
 lane_placed=build/mvs_lane/results/asap7/mvs_lane/base/3_place.odb
 step "lane targets" scripts/check_lane_targets.sh $lane_placed
+step "scan shift mvs_lane" scripts/scan_shift.sh mvs_lane $lane_placed
 
 # Own checks on deliberately bad inputs
 bad_lane() {
@@ -68,8 +73,25 @@ bad_sdc() {
     { cat constraints/mvs_lane.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } >build/ci/bad_lane.sdc
     SDC=build/ci/bad_lane.sdc scripts/flow_gates.sh mvs_lane
 }
+bad_chain() {
+    DATABASE=$lane_placed BAD_DATABASE=build/ci/bad_chain.odb \
+        openroad -exit -no_splash tests/faults/break_lane_chain.tcl >build/ci/bad_chain.log 2>&1
+    scripts/check_lane_targets.sh build/ci/bad_chain.odb
+}
 step "lane targets fail on a turned macro" fails_on_bad_input bad_lane
+step "lane targets fail on a cut scan chain" fails_on_bad_input bad_chain
+bad_reset() {
+    tests/faults/reset_check_rtl.sh lost_reset build/ci/bad_reset >build/ci/bad_reset.log 2>&1
+    scripts/reset_check.sh mvs_lane build/ci/bad_reset
+}
+bad_shift() {
+    python3 tests/faults/break_scan_chain.py se build/scan_shift/mvs_lane-3_place/mvs_lane.v build/ci/bad_shift.v \
+        >build/ci/bad_shift.log 2>&1
+    scripts/scan_shift.sh mvs_lane build/ci/bad_shift.v
+}
 step "flow gates fail on an unmatched name" fails_on_bad_input bad_sdc
+step "reset check fails on a lost reset" fails_on_bad_input bad_reset
+step "scan shift fails on a stuck scan enable" fails_on_bad_input bad_shift
 
 echo
 for name in "${failures[@]}"; do
