@@ -134,6 +134,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_multicycle_path -setup $passthru_shift_cycles -from [get_ports scan_en] -to [get_clocks pt_clk]
     set_multicycle_path -hold  [expr {$passthru_shift_cycles - 1}] -from [get_ports scan_en] -to [get_clocks pt_clk]
 
+    # The core to ring bound below would also take scan_en into the ring's
+    # registers, so that input gets one shift period there instead.
+    set_max_delay 10000.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
+
     # pt_clk is asynchronous to both other clocks. Its domain shares no logic
     # with the core or the ring, and in the flow its only common net is
     # scan_en, which is timed on pt_clk above.

@@ -13,7 +13,7 @@ target=$2
 shift 2
 
 work=build/$level
-stamp=$work/stamps/$target.sha256
+stamp=$work/stamps/inputs.sha256
 mkdir -p "$work/stamps"
 
 # inputs
@@ -21,19 +21,18 @@ inputs=$(git ls-files rtl flow/common "flow/$level" constraints tb/sram | sort)
 if [ "$level" = mvs_top ]; then
     inputs="$inputs $(ls build/mvs_top/lane/* 2>/dev/null || true)"
 fi
-digest=$( (echo "$target $* NUM_CORES=${NUM_CORES:-8}"; cat $inputs) | sha256sum | cut -d' ' -f1)
+digest=$( (echo "$* NUM_CORES=${NUM_CORES:-8}"; cat $inputs) | sha256sum | cut -d' ' -f1)
 
-if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
-    echo "$level $target: inputs unchanged, kept"
-    exit 0
+# A changed input redoes the level from synthesis. With the same inputs, make
+# goes on from the last stage that it finished.
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
+    echo "$level $target: inputs changed, level rebuilt from synthesis"
+    rm -rf "$work/results" "$work/logs" "$work/reports" "$work/objects" "$work/stamps"
+    mkdir -p "$work/stamps"
+    echo "$digest" > "$stamp"
 fi
-
-# A changed input redoes the level from synthesis.
-rm -rf "$work/results" "$work/logs" "$work/reports" "$work/objects" "$work/stamps"
-mkdir -p "$work/stamps"
 make -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
     WORK_HOME="$PWD/$work" \
     NUM_CORES="${NUM_CORES:-8}" \
     "$@" "$target"
-echo "$digest" > "$stamp"

@@ -76,6 +76,7 @@ export MAX_ROUTING_LAYER = M6
 # =============================================================================
 
 export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
 export HOLD_SLACK_MARGIN     = 10
 export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/common/supply_connect.tcl
 
@@ -83,15 +84,22 @@ export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/common/supply_connect.tcl
 # Clock tree
 # =============================================================================
 
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 16
-export CTS_CLUSTER_DIAMETER   = 40
+# The lane's clock gates each start a tree of their own, and without level
+# balancing their registers spread over 180 ps at FF.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+                  -buf_list BUFx12_ASAP7_75t_L -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(REPO_DIR)/flow/common/clock_wire.tcl
+export PRE_CTS_TCL            = $(REPO_DIR)/flow/common/pre_cts.tcl
+export SRAM_CLOCK_LEAD_PS     = 80
 export POST_CTS_TCL           = $(REPO_DIR)/flow/common/post_cts.tcl
 
 # =============================================================================
 # Global route
 # =============================================================================
 
+# Global route ends with about 20 overflowed edges over the lower FIFO macro
+# beside its pin edge, which the detailed router is left to clear.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                               -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/common/supply_connect.tcl

@@ -35,7 +35,11 @@ set buffer1 [macros_under $block {u_qbuf/u_buffer1_*}]
 set fifo    [macros_under $block {u_fifo/*}]
 
 lassign [macro_size $block [lindex $buffer0 0]] width height
-set link_strip 10.8
+
+# The link strip east of the FIFO carries the FIFO's write and read pins down
+# to the link logic. At 10.8 um it overflowed in global route (3,103), so it is
+# given 20 um, taken from the MAC channel.
+set link_strip 20.0
 
 set fifo_west    [expr {$core_east - $link_strip - $width}]
 set buffer1_west [expr {$fifo_west - $width}]

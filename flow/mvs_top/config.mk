@@ -36,6 +36,7 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_7
 export VERILOG_FILES           = $(sort $(wildcard $(MVS_ROOT)/rtl/common/*.sv)) \
                                  $(sort $(wildcard $(MVS_ROOT)/rtl/top/*.sv))
 export SDC_FILE               ?= $(MVS_ROOT)/constraints/mvs_top.sdc
+export CONSTRAINTS_SDC         = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -56,6 +57,9 @@ export IO_PLACER_H     = M4 M6
 export IO_PLACER_V     = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
 export PLACE_DENSITY   = 0.55
+export HOLD_SLACK_MARGIN     = 10
+export POST_GLOBAL_PLACE_TCL = $(MVS_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(MVS_ROOT)/flow/common/supply_connect.tcl
 export PRE_RESIZE_TCL  = $(MVS_TOP_FLOW)/channel_cells.tcl
 export POST_RESIZE_TCL = $(MVS_TOP_FLOW)/place_repair.tcl
 
@@ -63,6 +67,18 @@ export POST_RESIZE_TCL = $(MVS_TOP_FLOW)/place_repair.tcl
 # channels, so the legalizer may move a cell that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 
+# Clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+                  -buf_list BUFx12_ASAP7_75t_L -balance_levels
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MVS_ROOT)/flow/common/pre_cts.tcl
+# The top's SRAM write paths carry long control logic, so its SRAMs lead the
+# registers by less than the lane's.
+export SRAM_CLOCK_LEAD_PS     = 40
+export POST_CTS_TCL           = $(MVS_ROOT)/flow/common/post_cts.tcl
+
 # Routing
+export POST_GLOBAL_ROUTE_TCL = $(MVS_ROOT)/flow/common/supply_connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
