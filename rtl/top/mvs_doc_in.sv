@@ -124,16 +124,20 @@ module mvs_doc_in (
     logic           port_clock;
     logic           skid_clock;
 
+    // The gate enables depend on registers alone. doc_valid arrives 410 ps
+    // into the cycle and a gate's clock runs ahead of its registers, so the
+    // registers load on every free cycle and port_valid_q and skid_valid_q
+    // say whether the word is real.
     mvs_clock_gate u_port_gate (
         .clk         (clk),
-        .enable      (port_load & (skid_valid_q | take)),
+        .enable      (port_load),
         .test_enable (scan_en),
         .gclk        (port_clock)
     );
 
     mvs_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (take & ~port_load),
+        .enable      (~port_load & ~skid_valid_q),
         .test_enable (scan_en),
         .gclk        (skid_clock)
     );
