@@ -12,6 +12,7 @@ set pin_layers       {M4}
 set supply_layer     M6
 set top_layer        M6
 set scan_chains      2
+set port_count       290
 set chain_limit      2400
 set orientations     {
     u_qbuf/u_buffer0_* {MY R180}
@@ -122,6 +123,13 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+verdict [expr {$signal_ports == $port_count}] "signal ports" "$signal_ports, target $port_count (the RTL's)"
 verdict [expr {[llength $misplaced] == 0 && $signal_pins > 0 && $supply_pins > 0}] "pin sides and layers" \
     "$signal_pins signal, $supply_pins supply shapes, off target: [lrange $misplaced 0 9]"
 

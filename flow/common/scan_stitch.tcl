@@ -75,6 +75,12 @@ proc clock_group {net} {
     return ""
 }
 
+# A tie net that feeds nothing any more. Destroying a net also destroys the
+# ports on it, so a net that still reaches a port is kept.
+proc only_tie {net} {
+    return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+}
+
 proc output_net {block iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -206,7 +212,7 @@ foreach {port chains} $::scan_chains {
             set tie_net [$input getNet]
             $input disconnect
             $input connect $previous
-            if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+            if {$tie_net ne "NULL" && [only_tie $tie_net]} {
                 set tie [[lindex [$tie_net getITerms] 0] getInst]
                 odb::dbNet_destroy $tie_net
                 odb::dbInst_destroy $tie
@@ -214,7 +220,7 @@ foreach {port chains} $::scan_chains {
         } else {
             if {$out_net ne "NULL"} {
                 $scan_out disconnect
-                if {$driver ne "NULL" && [llength [$out_net getITerms]] == 1} {
+                if {$driver ne "NULL" && [only_tie $out_net]} {
                     set tie [$driver getInst]
                     odb::dbNet_destroy $out_net
                     odb::dbInst_destroy $tie
@@ -242,7 +248,7 @@ foreach {port chains} $::scan_chains {
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_L"} {
         set net [[$inst findITerm L] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+        if {$net eq "NULL" || [only_tie $net]} {
             if {$net ne "NULL"} {
                 odb::dbNet_destroy $net
             }
