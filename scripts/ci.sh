@@ -62,6 +62,7 @@ step "early mvs_top" verdict build/ci/early_top.log signoff/mvs_top.toml --early
 lane_placed=build/mvs_lane/results/asap7/mvs_lane/base/3_place.odb
 step "lane targets" scripts/check_lane_targets.sh $lane_placed
 step "scan shift mvs_lane" scripts/scan_shift.sh mvs_lane $lane_placed
+step "SLVT share mvs_lane" env DATABASE=$lane_placed openroad -exit -no_splash scripts/slvt_share.tcl
 
 # Own checks on deliberately bad inputs
 bad_lane() {
@@ -89,7 +90,13 @@ bad_shift() {
         >build/ci/bad_shift.log 2>&1
     scripts/scan_shift.sh mvs_lane build/ci/bad_shift.v
 }
+bad_slvt() {
+    DATABASE=$lane_placed BAD_DATABASE=build/ci/bad_slvt.odb \
+        openroad -exit -no_splash tests/faults/slvt_swap.tcl >build/ci/bad_slvt.log 2>&1
+    DATABASE=build/ci/bad_slvt.odb openroad -exit -no_splash scripts/slvt_share.tcl
+}
 step "flow gates fail on an unmatched name" fails_on_bad_input bad_sdc
+step "SLVT share fails on swapped cells" fails_on_bad_input bad_slvt
 step "reset check fails on a lost reset" fails_on_bad_input bad_reset
 step "scan shift fails on a stuck scan enable" fails_on_bad_input bad_shift
 

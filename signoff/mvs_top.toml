@@ -2,7 +2,7 @@
 # mvs_top.toml  Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/mvs_top.limits.toml"
+include = ["signoff/mvs_top.limits.toml", "signoff/mvs_top.power.toml"]
 design  = "design.json"
 
 [files]

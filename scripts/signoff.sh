@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# signoff.sh  Both levels to GDS, then sign-off and own checks
+# -----------------------------------------------------------------------------
+# Usage: scripts/signoff.sh
+# Builds the lane and the top from their sources to GDS, runs signoff on each
+# level, then the project's own checks. Exits non-zero unless every level says
+# SIGNOFF PASS and every own check passes.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local started=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - started)) s)"
+    fi
+}
+
+# Only SIGNOFF PASS counts here, and the verdict line is kept for the summary.
+signed_off() {
+    local log=$1
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
+}
+
+lane=build/mvs_lane/results/asap7/mvs_lane/base
+top=build/mvs_top/results/asap7/mvs_top/base
+mkdir -p build/make_signoff
+
+# =============================================================================
+# Lane
+# =============================================================================
+
+step "flow mvs_lane to GDS" scripts/flow_stage.sh mvs_lane finish
+step "lane views" flow/mvs_lane/write_views.sh $lane/6_final.odb
+step "signoff mvs_lane" signed_off build/make_signoff/mvs_lane.log signoff/mvs_lane.toml
+
+# =============================================================================
+# Top
+# =============================================================================
+
+step "flow mvs_top to GDS" scripts/flow_stage.sh mvs_top finish
+step "signoff mvs_top" signed_off build/make_signoff/mvs_top.log signoff/mvs_top.toml
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+lane_utilization() {
+    DATABASE=$lane/3_place.odb openroad -exit -no_splash scripts/lane_utilization.tcl
+}
+top_floorplan() {
+    FLOORPLAN_ODB=$top/6_final.odb FLOORPLAN_STAGE=placed LANE_VIEWS=build/mvs_top/lane \
+        openroad -exit -no_splash scripts/check_floorplan.tcl
+}
+slvt_share() {
+    DATABASE=$1 openroad -exit -no_splash scripts/slvt_share.tcl
+}
+kit_update() {
+    DATABASE=$1 SDC=$2 SIGNOFF_MODE=func EXTRA_LIBS=${3:-} \
+        openroad -exit -no_splash scripts/kit_update_timing.tcl
+}
+
+step "reset check mvs_lane" scripts/reset_check.sh mvs_lane
+step "reset check mvs_top" scripts/reset_check.sh mvs_top
+step "scan shift mvs_lane" scripts/scan_shift.sh mvs_lane $lane/6_final.odb
+step "scan shift mvs_top" scripts/scan_shift.sh mvs_top $top/6_final.odb $lane/6_final.odb
+step "lane targets" scripts/check_lane_targets.sh $lane/6_final.odb
+step "lane utilization" lane_utilization
+step "top floorplan and channels" top_floorplan
+step "SLVT share mvs_lane" slvt_share $lane/6_final.odb
+step "SLVT share mvs_top" slvt_share $top/6_final.odb
+step "IR drop of both levels" python3 scripts/ir_sum.py
+step "flat timing" scripts/flat_timing.sh
+step "kit update capacitance mvs_lane" kit_update $lane/6_final.odb constraints/mvs_lane.sdc
+step "kit update capacitance mvs_top" kit_update $top/6_final.odb constraints/mvs_top.sdc \
+    build/mvs_top/lane/mvs_lane_slow.lib
+
+echo
+for log in build/make_signoff/mvs_lane.log build/make_signoff/mvs_top.log; do
+    [ -f "$log" ] && echo "$(basename "$log" .log): $(tail -n 1 "$log")"
+done
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
