@@ -5,7 +5,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 # Targets
-set spine_width_target   146.0
+set spine_width_target   166.0
 set edge_margin_target   6.0
 set aspect_target        1.6
 set aspect_tolerance     0.1
@@ -13,7 +13,7 @@ set size_tolerance       0.02
 set tier_height_limit    210.0
 set lane_channel_limit   12.0
 set via_channel_target   6.0
-set logic_width_target   30.0
+set logic_width_target   50.0
 set epsilon              0.005
 
 set west_ports    {clk rst_n doc_* score_* ring_*}

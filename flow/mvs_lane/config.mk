@@ -99,7 +99,12 @@ export POST_CTS_TCL           = $(REPO_DIR)/flow/common/post_cts.tcl
 # =============================================================================
 
 # Global route ends with about 20 overflowed edges over the lower FIFO macro
-# beside its pin edge, which the detailed router is left to clear.
+# beside its read pins, which the detailed router is left to clear.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                -allow_congestion -verbose
-export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/common/supply_connect.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(REPO_DIR)/flow/common/route_congestion.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+# ASAP7 has no antenna rules and no diode cell. The antenna repair at this
+# stage found nothing, and left no global routes behind it (EST-0005).
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL  = $(REPO_DIR)/flow/common/grt_repair.tcl

@@ -25,4 +25,11 @@ for corner in slow fast typical; do
 done
 
 cp "$VIEWS_DIR/mvs_lane.lef" "$VIEWS_DIR/mvs_lane_slow.lib" "$VIEWS_DIR/mvs_lane_fast.lib" build/mvs_top/lane/
+
+# The top merges the lane's layout into its own GDS, so the layout goes with
+# the views that were written from the final database.
+rm -f build/mvs_top/lane/mvs_lane.gds
+if [ "$(basename "$database")" = 6_final.odb ]; then
+    cp "$(dirname "$database")/6_final.gds" build/mvs_top/lane/mvs_lane.gds
+fi
 echo "views from $DATABASE in $VIEWS_DIR"

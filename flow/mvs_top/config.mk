@@ -9,7 +9,8 @@ export PLATFORM    = asap7
 export DESIGN_NAME = mvs_top
 
 # Macro views
-# LANE_VIEWS holds mvs_lane.lef, mvs_lane_slow.lib and mvs_lane_fast.lib.
+# LANE_VIEWS holds mvs_lane.lef, mvs_lane_slow.lib, mvs_lane_fast.lib and,
+# once the lane is routed, mvs_lane.gds.
 export LANE_VIEWS ?= $(MVS_ROOT)/build/mvs_top/lane
 SRAMS              = fakeram7_256x256 fakeram_256x128 fakeram7_256x34
 SRAM_LIBS          = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
@@ -17,6 +18,7 @@ SRAM_LIBS          = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).li
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) \
                          $(LANE_VIEWS)/mvs_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/mvs_lane_slow.lib
+export ADDITIONAL_GDS  = $(LANE_VIEWS)/mvs_lane.gds
 
 # Corners
 # The RVT buffers are read only for the SDC's boundary driver.
@@ -79,6 +81,11 @@ export SRAM_CLOCK_LEAD_PS     = 40
 export POST_CTS_TCL           = $(MVS_ROOT)/flow/common/post_cts.tcl
 
 # Routing
-export POST_GLOBAL_ROUTE_TCL = $(MVS_ROOT)/flow/common/supply_connect.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                               -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/route_congestion.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/grt_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

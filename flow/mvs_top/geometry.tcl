@@ -27,12 +27,16 @@ lassign [master_size fakeram_256x128]  codes_width   codes_height
 lassign [master_size fakeram7_256x34]  info_width    info_height
 
 # Margins
+# The logic column between the score banks takes the banks' read and write
+# pins from both sides, and the lane links over them. At 30 um its global
+# route overflowed in the horizontal layers along both bank edges (top runs 7
+# and 8), so it is 50 um wide.
 set edge_margin    6.0
 set lane_channel   12.0
 set lane_gap       3.5
 set via_channel    6.0
 set bank_halo      2.0
-set logic_width    30.0
+set logic_width    50.0
 set passthru_band  10.0
 
 # Spine

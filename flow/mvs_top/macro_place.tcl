@@ -49,3 +49,6 @@ place_fixed [macro_named fakeram_256x128 *u_high_a/*] $spine_west   $outer_botto
 place_fixed [macro_named fakeram_256x128 *u_low_b/*]  $staging_east $codes_north  R0
 place_fixed [macro_named fakeram7_256x34 *u_info_b/*] $staging_east $info_south   R0
 place_fixed [macro_named fakeram_256x128 *u_high_b/*] $staging_east $outer_bottom R0
+
+# Pass-through stages
+source [file join [file dirname [info script]] passthru_regions.tcl]
