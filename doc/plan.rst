@@ -377,12 +377,17 @@ third column towards the spine-side edge, and the link logic sits between them
 and that edge. The link pins lie on the spine-side edge at the corner nearest
 the middle of the die height. The lane routes on M1 to M6.
 
+The link strip between the FIFO column and the east edge is 20 um wide. It
+carries the FIFO's write and read pins to the link logic and the decoder, and
+at 10.8 um the first global route overflowed there by 3,103 edges (lane run 2).
+The MAC channel between the query-buffer columns gave up the difference.
+
 6.2 Spine
 ---------
 
 The spine is built from the footprints of its ten macros (17,540 um2). From
 west to east it holds staging A, score banks 0 and 1, a central logic column of
-about 30 um, score banks 2 and 3, and staging B, as given below.
+50 um, score banks 2 and 3, and staging B, as given below.
 
 ==========================  =================================  =================================
 Tier                        West side                          East side
@@ -396,12 +401,17 @@ outer, against the lanes    staging A, two 256x128 and the     staging B, the sa
 An outer tier is 84 + 84 + 42 = 210 um tall and an inner tier 2 x 84 = 168 um,
 so no tier exceeds 210 um. Each side is 16.7 um of staging, a 6 um via
 channel, 33.3 um of bank and a 2 um halo, so the spine is
-2 x (16.7 + 6 + 33.3 + 2) + 30 = 146 um wide. The outer tier pins face the back
+2 x (16.7 + 6 + 33.3 + 2) + 50 = 166 um wide. The logic column was first
+planned at 30 um. Its global route then overflowed in the horizontal layers
+along both bank edges, where the banks' read and write pins and the lane links
+enter it (top runs 7 and 8), so it was widened to 50 um. The outer tier pins face the back
 of the bank column across the via channel and reach the logic column over the
 banks on M5 and M6. Pruning, dispatch and merge sit in the logic column at
 mid-height, where the west pins and the four links arrive. Pass-through stage 1
 is a register band at the north end of the spine and stage 2 one at the south
-end, beyond the macro tiers.
+end, beyond the macro tiers. Placement regions hold each stage in its band.
+Without them the 1,024 stage registers were placed in the logic column, where
+the global route of top run 7 overflowed.
 
 6.3 Die
 -------
@@ -442,10 +452,11 @@ width             2 x 146.88 + 146 + 2 x 3.5                      446.8 um
 ratio                                                             1.60 : 1
 ================  ==============================================  ==========
 
-The placed top uses 446.74 x 278.37 um (top run 2). These figures rest on the
-placed lane, before its clock tree and routing.
+The placed top used 446.74 x 278.37 um (top run 2) with the 30 um logic
+column. These figures rest on the placed lane, before its clock tree and
+routing. Section 6.6 gives the outline at RTL freeze.
 
-6.4 Pins and routing
+6.5 Pins and routing
 --------------------
 
 The lanes use M1 to M6 and the top M1 to M7. M8 and M9 carry power only. Over
@@ -463,7 +474,29 @@ south on M7 (and M5 where free) within the width of the spine and not in the
 boundary between lanes and spine. Its 512 bits use about a fifth of the 2,280
 M7 tracks over the spine.
 
-6.5 Power grid
+6.6 Outline at RTL freeze
+-------------------------
+
+The outline below is derived from the frozen netlist at the starting lane
+utilization of 54%. The placed lane of lane run 6 has 4,368.6 um2 of
+standard cells, after the scan swap, which need 4,368.6 / 0.54 = 8,090 um2 of
+rows. The macros and their row halos leave 8,110 um2 of rows in the
+146.88 x 127.17 um outline (53.9%), so that outline stands.
+
+================  ==============================================  ============
+Dimension         Derivation                                      Value
+================  ==============================================  ============
+lane              146.88 x 127.17 um                              18,679 um2
+die height        2 x 127.17 + 12 + 2 x 6, on the row grid        278.37 um
+die width         2 x 146.88 + 2 x 3.5 + 166, on the site grid    466.72 um
+die               466.72 x 278.37 um (1.68 : 1)                   129,921 um2
+================  ==============================================  ============
+
+The die area is a goal of the top's sign-off configuration
+(``die_area_um2`` at most 129,921 um2), and the lane's area one of the
+lane's (at most 18,679 um2).
+
+6.7 Power grid
 --------------
 
 The lane grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are
@@ -500,6 +533,39 @@ nothing with the others.
 
 Clock gates are ICG cells behind ``mvs_clock_gate``, with the test enable on
 ``scan_en``.
+
+7.1 Clock trees
+---------------
+
+Each level builds its trees with BUFx12 buffers, clusters of 16 sinks within
+40 um, and clock wires estimated on M5. Three steps of the project's own are
+added around the tree builder.
+
+The clock pins of the SRAMs, and at the top those of the lanes, are taken off
+the net before the tree is built. Left on it, they form a macro tree of their
+own whose arrival can differ from the registers' by over 100 ps, and the tree
+builder delays the whole register tree to match a lane's insertion delay.
+
+Once the tree exists, the registers behind each clock gate are compared with
+the free registers of their clock. A gate whose registers arrive more than
+12 ps early gets buffers ahead of its clock pin until they meet the mean.
+
+Each macro then gets a BUFx12 of its own beside its clock pin, fed from the
+tree net that gives the arrival below, counted at SS against the mean arrival
+of the registers.
+
+================  ==============================  ======================================
+Macro             Arrival                         Reason
+================  ==============================  ======================================
+lane SRAM         80 ps ahead of the registers    50 ps of hold on every SRAM input
+top SRAM          40 ps ahead                     long write-control paths in the top
+``mvs_lane``      ahead by its insertion delay    lane registers meet the top's
+================  ==============================  ======================================
+
+The insertion delay of a lane is the largest clock tree path of its slow
+timing view. The constraints are then read again with the tree built, so that
+port delays count from the mean register arrival, and setup and hold are
+repaired.
 
 8 Resets
 ========
@@ -629,6 +695,38 @@ lane ``scan_in[1:0]``   core             flip-flops of the lane
 The two chains of each lane are joined into the core chains of the top. The
 reset synchronizers are the only flip-flops outside the chains. Chains are
 stitched at scan insertion, and ``scan_out`` is driven low in the RTL.
+
+Plain flip-flops are swapped for scan flip-flops (``SDFH``) before placement,
+and the chains are stitched by location after global placement. Within a
+domain the flip-flops behind one clock gate are walked together, in bands
+10 um high with alternating direction, because the hops inside one gated
+subtree see little skew and so need no hold repair. The walk is cut into
+chains of equal weight, a lane chain counting as 2,400 flip-flops. ASAP7's
+scan flip-flop has only an inverted output, so every stage inverts. A chain
+never ends on the first stage of a synchronizer.
+
+The stitched lengths are given below (lane run 4 and top run 8). The lanes
+have 4,645 flip-flops for their two chains, so their chains are far longer
+than the 1,000 flip-flops that a chain would usually hold, and the top's core
+chains carry whole lane chains. Shift time is set by the longest chain,
+5,310 cycles or 53 us at 100 MHz. The lengths were traced from the placed
+netlists by ``scripts/scan_shift.sh``.
+
+==========================  ======================================  ==========
+Chain                       Elements                                Flip-flops
+==========================  ======================================  ==========
+lane 0                      lane flip-flops                         2,323
+lane 1                      lane flip-flops                         2,322
+top 0                       top core flip-flops, lane chains        5,310
+top 1                       one lane chain                          2,323
+top 2                       top core flip-flops, a lane chain       2,726
+top 3                       top core flip-flops, lane chains        5,082
+top 4                       top core flip-flops, a lane chain       2,511
+top 5                       top core flip-flops, a lane chain       2,766
+top 6                       top core flip-flops                     3,556
+top 7 and 8                 pass-through stages 1 and 2             512 each
+top 9                       ring node and register file             327
+==========================  ======================================  ==========
 
 10 Budgets and margins
 ======================
