@@ -10,7 +10,7 @@ export FLOW_HOME NUM_CORES
 LANE_RESULTS = build/mvs_lane/results/asap7/mvs_lane/base
 TOP_RESULTS  = build/mvs_top/results/asap7/mvs_top/base
 
-.PHONY: ci bench cases lane-synth lane-place top-synth top-place early \
+.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds top-gds handoff early \
         check-floorplan mutants signoff clean
 
 # =============================================================================
@@ -43,6 +43,16 @@ top-synth:
 top-place:
 	scripts/flow_stage.sh mvs_top place
 
+lane-gds:
+	scripts/flow_stage.sh mvs_lane finish
+	flow/mvs_lane/write_views.sh $(LANE_RESULTS)/6_final.odb
+
+top-gds: lane-gds
+	scripts/flow_stage.sh mvs_top finish
+
+handoff: top-gds
+	scripts/handoff.sh
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -52,7 +62,7 @@ early: lane-place top-synth
 	signoff run signoff/mvs_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
 check-floorplan: lane-place
-	scripts/check_lane_floorplan.sh
+	scripts/check_lane_targets.sh $(LANE_RESULTS)/3_place.odb
 
 ci:
 	scripts/ci.sh

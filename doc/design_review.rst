@@ -212,3 +212,22 @@ check is top run 2 (see the run records).
        response only when no forwarded packet is in progress.
      - bench run ring
      - passed
+   * - R21
+     - The 30 um logic column takes the read pins of four score banks
+       (1,024 bits), their write pins and the four lane links (1,132 bits)
+       through its two bank edges, where only M2, M4 and M6 run across. The
+       first global routes of the top overflowed there (352 places after 15
+       iterations, 327 of them horizontal).
+     - high
+     - The logic column is 50 um wide and the die 466.72 x 278.37 um
+       (1.68:1). This finding came from a run, after the plan was fixed.
+     - global route of top run 10 (no overflow)
+     - passed
+   * - R22
+     - A chain that ends on a lane's chain or far from the south edge drives
+       ``scan_out`` across the die, and the port is held to 45% of the core
+       period in func mode too (-204 ps at global route, top run 10).
+     - medium
+     - Each chain ends at its southern end on a flop of the top.
+     - setup at SS in func mode, top run 11
+     - open

@@ -21,7 +21,20 @@ lane run 2   clock tree      -23.3       -60.6        +5.2        3,103     -   
 top run 1    placement       -280        -150,000     -943        -         -      not read      top_placement.rst
 top run 2    placement       0 (+4.3)    0            -25.3       -         -      not read      top_placement.rst
 top run 5    placement       0 (+0.2)    0            -32.6       -         -      not read      top_placement.rst
+lane run 3   clock tree      0 (+45.7)   0            0 (+8.7)    19        -      not read      lane_route.rst
+lane run 4   global route    not read    not read     not read    19        -      not read      lane_route.rst
+lane run 5   global route    not read    not read     not read    541 (1)   -      not read      lane_route.rst
+lane run 6   global route    not read    not read     not read    14        -      not read      lane_route.rst
+lane run 6b  global route    not read    not read     not read    5         -      not read      lane_route.rst
+top run 6    clock tree      -565.9      -303,245     +8.6        -         -      not read      top_route.rst
+top run 7    clock tree      -51.2       -11,415      -3.2        352 (1)   -      not read      top_route.rst
+top run 8    global route    not read    not read     not read    352 (1)   -      not read      top_route.rst
+top run 10   global route    not read    not read     not read    0         -      not read      top_route.rst
+top run 11   global route    not read    not read     not read    0         -      not read      top_route.rst
 ===========  ==============  ==========  ===========  ==========  ========  =====  ============  ======================
+
+(1) Overflowed places in the congestion report after 15 of the 30
+iterations; the route was stopped there.
 
 The lane's overflow of 3,103 comes from a trial global route of five
 iterations after the clock tree, in a session of its own. Bench and mutant

@@ -85,7 +85,33 @@ Run 9 widened the logic column to 50 um and the die to 466.72 um. It was
 stopped when the lane's missing ports were found (``lane_route.rst``), and
 run 10 repeated it on the mended lane views.
 
-4 Open
+Top run 10 routed globally with no overflow, with the flow's 25% layer
+reduction on M2 to M7. Its worst setup path at global route was
+``scan_out[3]`` (-204 ps), whose chain ended on a lane's chain in the middle
+of the die, 250 um from the port; the port is held to 45% of the core period
+in func mode as well. The stitch script now ends each chain at its southern
+end on a flop of the top (top run 11).
+
+4 Detailed routing
+==================
+
+Top run 10 stopped in detailed routing:
+
+::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net doc_data[202] in
+   worker of routeBox ( 0 0 ) ( 3990 3990 ).
+
+The pin placer had put ``doc_data[202]`` at y = 0.016 um, in the die's
+south-west corner, because the south window of the west pins started at the
+die edge. The windows now keep 1.08 um (four rows) clear of the north and
+south edges. Top run 11 had the same pins and was stopped at global route.
+
+Hold repair on global-route parasitics took over 30 minutes in runs 10 and
+11, because each buffer is routed again incrementally. Top run 12 leaves hold
+to the repair after the tree and to sign-off.
+
+5 Open
 ======
 
-Pending: see the runs table for the outcome of top run 10.
+Pending: see the runs table for the outcome of top run 12.

@@ -14,11 +14,16 @@ repair_design_helper
 detailed_placement -max_displacement $reach
 global_route -end_incremental
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing_helper
-detailed_placement -max_displacement $reach
-global_route -end_incremental
+# Timing repair reroutes each change, and where overflow is left that takes
+# the congestion iterations again each time (lane run 6: no progress in
+# 15 minutes). A level that keeps overflow skips it here.
+if {![info exists ::env(SKIP_GRT_REPAIR_TIMING)] || !$::env(SKIP_GRT_REPAIR_TIMING)} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_timing_helper
+    detailed_placement -max_displacement $reach
+    global_route -end_incremental
+}
 
 estimate_parasitics -global_routing
 global_connect

@@ -128,9 +128,7 @@ foreach inst [$block getInsts] {
 
 # Chains
 # Each clock group of a domain is walked in horizontal bands, alternating
-# direction, and the walk is cut into chains of equal flop weight. A chain
-# never ends on the first stage of a synchronizer, whose output would then
-# reach a port.
+# direction, and the walk is cut into chains of equal flop weight.
 foreach {port chains} $::scan_chains {
     if {![info exists elements($port)]} {
         utl::error FLW 911 "No scan elements on clock $port."
@@ -176,8 +174,20 @@ foreach {port chains} $::scan_chains {
             incr weight [lindex $element 2]
             incr position
         }
-        if {[lindex $members end 5]} {
-            set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+        # The scan ports are on the south edge, and a scan output is timed
+        # in func mode too, so each chain ends at its southern end, on a
+        # flop rather than on a block's chain or a synchronizer's first stage.
+        if {[lindex $members 0 4] < [lindex $members end 4]} {
+            set members [lreverse $members]
+        }
+        if {[lindex $members end 5] || [lindex $members end 2] > 1} {
+            for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+                set element [lindex $members $index]
+                if {![lindex $element 5] && [lindex $element 2] == 1} {
+                    set members [concat [lreplace $members $index $index] [list $element]]
+                    break
+                }
+            }
         }
 
         # Scan input port, buffered

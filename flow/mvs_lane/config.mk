@@ -107,4 +107,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ASAP7 has no antenna rules and no diode cell. The antenna repair at this
 # stage found nothing, and left no global routes behind it (EST-0005).
 export SKIP_ANTENNA_REPAIR   = 1
+export SKIP_GRT_REPAIR_TIMING = 1
 export POST_GLOBAL_ROUTE_TCL  = $(REPO_DIR)/flow/common/grt_repair.tcl

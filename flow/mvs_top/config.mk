@@ -86,6 +86,10 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 export PRE_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/route_congestion.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
+# Hold repair on global-route parasitics took over 30 minutes at the top (top
+# runs 10 and 11), one incremental route per buffer. The tree stage repairs
+# hold, and what is left is read at sign-off.
+export SKIP_GRT_REPAIR_TIMING = 1
 export POST_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/grt_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

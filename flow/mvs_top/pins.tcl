@@ -29,9 +29,12 @@ proc span {low high} {
 # West windows
 # Over a lane only M7 and up are free, so west ports use the lane channel and
 # the margins above the north lanes and below the south lanes.
-set north_window [span [expr {$die_height - $edge_margin}] $die_height]
+# A pin in the die's corner cannot be reached (DRT-0255 on doc_data[202] at
+# y = 0.016 um, top run 10), so the margins keep clear of the outer rows.
+set corner_keepout 1.08
+set north_window [span [expr {$die_height - $edge_margin}] [expr {$die_height - $corner_keepout}]]
 set mid_window   [span [expr {$mid_height - $lane_channel / 2}] [expr {$mid_height + $lane_channel / 2}]]
-set south_window [span 0 $edge_margin]
+set south_window [span $corner_keepout $edge_margin]
 
 set_io_pin_constraint -region left:$north_window -pin_names [concat [bus_bits doc_data 0 127] \
   [port_names ring_clk ring_rst_n ring_in_valid ring_in_first {ring_in_data[*]}]]
