@@ -31,10 +31,20 @@ top run 7    clock tree      -51.2       -11,415      -3.2        352 (1)   -   
 top run 8    global route    not read    not read     not read    352 (1)   -      not read      top_route.rst
 top run 10   global route    not read    not read     not read    0         -      not read      top_route.rst
 top run 11   global route    not read    not read     not read    0         -      not read      top_route.rst
+top run 12   clock tree      -79.8       -1,184       0 (+10)     -         -      not read      top_route.rst
+top run 12   detailed route  not read    not read     not read    0         14 (2)  not read     top_route.rst
+lane run 6   detailed route  not read    not read     not read    14        7 (2)   not read     lane_route.rst
 ===========  ==============  ==========  ===========  ==========  ========  =====  ============  ======================
 
 (1) Overflowed places in the congestion report after 15 of the 30
 iterations; the route was stopped there.
+
+(2) The router's own count after its latest optimization iteration (lane 46
+iterations, top 12), read while both routes were still running. No level has
+a finished routed database at this commit, so no sign-off figure exists.
+
+Clock-tree figures are the flow's repair summary, with both corners loaded
+and placement parasitics; hold of top run 12 is the repair's target margin.
 
 The lane's overflow of 3,103 comes from a trial global route of five
 iterations after the clock tree, in a session of its own. Bench and mutant

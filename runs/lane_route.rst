@@ -123,4 +123,18 @@ repair, which finds nothing on ASAP7, left no global routes behind it
 5 Detailed routing
 ==================
 
-Pending: see the runs table for the outcome of lane run 6.
+Lane run 6 went into detailed routing with the 14 overflowed edges. The
+router's violation count after each optimization iteration was as follows.
+
+::
+
+   20836 4463 3714 746 585 492 433 418 405 332 180 134 90 84 62 61 61 531
+   171 96 68 62 62 61 61 65 60 55 54 54 54 54 27 27 27 14 14 14 14 10 10 10
+   10 7 7 7
+
+It had not cleared the last seven violations after 46 iterations, and the
+later iterations took up to ten minutes each. The run was
+still going when this record was written; its outcome goes into the runs
+table. A level that reaches detailed routing with overflow costs over an hour
+in the router, against about 35 minutes planned, which supports the wider
+link strip of run 6b for the next run.

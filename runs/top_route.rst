@@ -111,7 +111,19 @@ Hold repair on global-route parasitics took over 30 minutes in runs 10 and
 11, because each buffer is routed again incrementally. Top run 12 leaves hold
 to the repair after the tree and to sign-off.
 
+Top run 12 repeated the flow with both fixes and eight threads. After its
+tree the repair left setup at -79.8 ps (TNS -1,184 ps), worst on the path
+into ``u_lane0/scan_in[0]``, and met hold with 3,602 hold buffers. Global
+route had no overflow. The detailed router's violation count after each
+iteration was as follows.
+
+::
+
+   21050 3506 2718 165 39 25 25 18 18 17 17 14
+
 5 Open
 ======
 
-Pending: see the runs table for the outcome of top run 12.
+Top run 12 was still in detailed routing when this record was written. Its
+GDS needs the lane's GDS, which comes from lane run 6. Neither level has a
+whole sign-off run yet.

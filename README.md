@@ -46,9 +46,10 @@ are in `runs/`.
 The design is **not signed off**.
 
 No whole `signoff run` has been made yet at either level, because neither
-level has finished detailed routing at this commit. Lane run 6 and top run 12
-are in detailed routing; their figures and the sign-off runs are recorded in
-`runs/` as they finish.
+level has finished detailed routing at this commit. Lane run 6 was down to 7
+router violations after 46 iterations and top run 12 to 14 after 12, both
+still running (`runs/README.rst`). No routed database, GDS or sign-off figure
+of either level is recorded yet.
 
 Closed:
 
