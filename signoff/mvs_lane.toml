@@ -56,6 +56,18 @@ model = ["tb/sram/fakeram_256x128.sv"]
 name  = "fakeram7_256x34"
 model = ["tb/sram/fakeram7_256x34.sv"]
 
+# Tag bits that no beat type uses ("Bangkok-MVS Interface",
+# Sections 5.2 and 5.3)
+[[allow]]
+what   = "constant_output"
+names  = ["up_tag[3]", "up_tag[4]", "up_tag[5]", "up_tag[6]", "up_tag[7]", "up_tag[8]", "up_tag[11]"]
+reason = "up beat types 0 to 2 carry nothing in up_tag bits 8:3, and bit 11 of the type is zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dn_tag[8]"]
+reason = "no down beat type carries anything in dn_tag bit 8"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

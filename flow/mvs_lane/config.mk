@@ -109,3 +109,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
 export SKIP_GRT_REPAIR_TIMING = 1
 export POST_GLOBAL_ROUTE_TCL  = $(REPO_DIR)/flow/common/grt_repair.tcl
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# Lane run 6 fell to 61 violations by the 16th pass (54 minutes) and then took
+# 30 more passes, some of 20 minutes, to reach 7, which stayed. The router stops
+# after 16 passes and what is left is listed as misses.
+export DETAILED_ROUTE_END_ITERATION = 16

@@ -91,5 +91,9 @@ export SKIP_ANTENNA_REPAIR   = 1
 # hold, and what is left is read at sign-off.
 export SKIP_GRT_REPAIR_TIMING = 1
 export POST_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/grt_repair.tcl
+# Top run 12 fell to 14 violations by the 12th pass (80 minutes), and 14 more
+# passes took it only to 12. The router stops after 12 passes and what is left
+# is listed as misses.
+export DETAILED_ROUTE_END_ITERATION = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
