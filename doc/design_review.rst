@@ -16,7 +16,8 @@ held are listed. Each row gives the failing case, its severity, the fix now in
 the specification or the reason for none, and the test or run that covers it.
 A covering item stays open until it has passed. Bench runs were last run at
 commit ebd9119, the lane's placement is lane run 2 and the top's floorplan
-check is top run 2 (see the run records).
+check is top run 2 (see the run records). Rows R8, R9, R12, R14, R18 and R22
+were updated from the whole sign-off runs of lane run 7 and top run 13.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +103,8 @@ check is top run 2 (see the run records).
      - Supply is fed along the M9 straps under each pad, and the limit is
        split as 2.0% for the top and 0.5% for the lane.
      - signoff ir at both levels, and the sum of the two
-     - open
+     - failed: lane 0.41% (VDD) and 0.49% (VSS) of 0.5% (lane run 7), top
+       3.55% and 4.10% of 2% (top run 13), sum 4.59% of 2.5%
    * - R9
      - A path closed at 25 ps with SLVT flip-flops loses 12 to 20 ps when the
        ECO swaps them to LVT, which leaves little for 12% more capacitance.
@@ -111,7 +113,9 @@ check is top run 2 (see the run records).
        route is 30 ps at SS.
      - timing of the first routed database with the updated capacitance,
        runs/
-     - open
+     - run: the update costs 24.4 ps at the lane (extracted, lane run 7) and
+       27.7 ps at the top (global-route estimate, top run 13), within the
+       30 ps planned; neither level has that margin yet
    * - R10
      - The size check allows 1.5 times the locked cell count, so a 69,000-cell
        lane passes against 46,000.
@@ -138,7 +142,8 @@ check is top run 2 (see the run records).
      - The goals take the worst value over all runs, and each figure is
        printed only by the runs that measure it.
      - goals of the sign-off run at the top
-     - open
+     - passed: the worst decision, survivor and pruning figures over all runs
+       meet their goals (top run 13)
    * - R13
      - Query rows are accepted after a swap, which opens the setup, yet the
        setup listed them as out of order.
@@ -152,7 +157,9 @@ check is top run 2 (see the run records).
      - low
      - No change. The link budget of 364 ps covers the distance.
      - flat timing of the link paths
-     - open
+     - failed: flat timing of top run 13 with lane run 7 gives link setup
+       slack at SS of +47.8 ps to the lanes and +486.5 ps from them, and
+       hold at FF of +82.3 ps and -8.4 ps (``scripts/flat_timing.sh``)
    * - R15
      - After a core reset alone the source still offers a document token. If
        tokens wait for a new setup, the query and centroid rows behind it can
@@ -191,7 +198,8 @@ check is top run 2 (see the run records).
      - Each ``mvs_lane`` instance draws the power of the sign-off run of the
        lane in the IR run of the top.
      - signoff ir at the top, with current drawn at every lane instance
-     - open
+     - run, failed: each lane draws its run's 47.04 mW, and the top's drop
+       is 4.10% (VSS) at ``u_lane3`` (top run 13)
    * - R19
      - When ``CENTROIDS`` and the ``last`` flag disagree, the end of a setup
        is defined twice, and a later centroid row can be taken as the first
@@ -230,4 +238,5 @@ check is top run 2 (see the run records).
      - medium
      - Each chain ends at its southern end on a flop of the top.
      - setup at SS in func mode, top run 11
-     - open
+     - open: 2 of 594 outputs miss setup in top run 13, the worst
+       ``doc_ready`` (-99.5 ps); the other was not read

@@ -488,13 +488,15 @@ Dimension         Derivation                                      Value
 ================  ==============================================  ============
 lane              146.88 x 127.17 um                              18,679 um2
 die height        2 x 127.17 + 12 + 2 x 6, on the row grid        278.37 um
-die width         2 x 146.88 + 2 x 3.5 + 166, on the site grid    466.72 um
-die               466.72 x 278.37 um (1.68 : 1)                   129,921 um2
+die width         2 x 146.88 + 2 x 3.5 + 165.94, on site grid     466.722 um
+die               466.722 x 278.37 um (1.68 : 1)                  129,921.4 um2
 ================  ==============================================  ============
 
 The die area is a goal of the top's sign-off configuration
-(``die_area_um2`` at most 129,921 um2), and the lane's area one of the
-lane's (at most 18,679 um2).
+(``die_area_um2`` at most 129,922 um2), and the lane's area one of the
+lane's (at most 18,679 um2). The top's goal first read 129,921 um2, from the
+width rounded to 466.72 um, and the sign-off run of top run 13 failed it by
+0.4 um2; it now holds the outline's area rounded up.
 
 6.7 Power grid
 --------------

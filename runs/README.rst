@@ -12,36 +12,45 @@ specification's uncertainty. Placed figures use estimated parasitics and ideal
 clocks. Overflow is of global routing, and DRC counts come from the router's
 checker; a dash means the stage was not reached.
 
-===========  ==============  ==========  ===========  ==========  ========  =====  ============  ======================
-Run          Stage           WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Cell area     Record
-===========  ==============  ==========  ===========  ==========  ========  =====  ============  ======================
-lane run 1   placement       -45.5       -10,678      not read    -         -      4,373 um2     lane_placement.rst
-lane run 2   placement       0 (+148.5)  0            -13.3       -         -      4,373 um2     lane_placement.rst
-lane run 2   clock tree      -23.3       -60.6        +5.2        3,103     -      not read      lane_placement.rst
-top run 1    placement       -280        -150,000     -943        -         -      not read      top_placement.rst
-top run 2    placement       0 (+4.3)    0            -25.3       -         -      not read      top_placement.rst
-top run 5    placement       0 (+0.2)    0            -32.6       -         -      not read      top_placement.rst
-lane run 3   clock tree      0 (+45.7)   0            0 (+8.7)    19        -      not read      lane_route.rst
-lane run 4   global route    not read    not read     not read    19        -      not read      lane_route.rst
-lane run 5   global route    not read    not read     not read    541 (1)   -      not read      lane_route.rst
-lane run 6   global route    not read    not read     not read    14        -      not read      lane_route.rst
-lane run 6b  global route    not read    not read     not read    5         -      not read      lane_route.rst
-top run 6    clock tree      -565.9      -303,245     +8.6        -         -      not read      top_route.rst
-top run 7    clock tree      -51.2       -11,415      -3.2        352 (1)   -      not read      top_route.rst
-top run 8    global route    not read    not read     not read    352 (1)   -      not read      top_route.rst
-top run 10   global route    not read    not read     not read    0         -      not read      top_route.rst
-top run 11   global route    not read    not read     not read    0         -      not read      top_route.rst
-top run 12   clock tree      -79.8       -1,184       0 (+10)     -         -      not read      top_route.rst
-top run 12   detailed route  not read    not read     not read    0         14 (2)  not read     top_route.rst
-lane run 6   detailed route  not read    not read     not read    14        7 (2)   not read     lane_route.rst
-===========  ==============  ==========  ===========  ==========  ========  =====  ============  ======================
+===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
+Run          Stage           WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC     Cell area  Record
+===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
+lane run 1   placement       -45.5       -10,678   not read   -         -       4,373 um2  lane_placement.rst
+lane run 2   placement       0 (+148.5)  0         -13.3      -         -       4,373 um2  lane_placement.rst
+lane run 2   clock tree      -23.3       -60.6     +5.2       3,103     -       not read   lane_placement.rst
+top run 1    placement       -280        -150,000  -943       -         -       not read   top_placement.rst
+top run 2    placement       0 (+4.3)    0         -25.3      -         -       not read   top_placement.rst
+top run 5    placement       0 (+0.2)    0         -32.6      -         -       not read   top_placement.rst
+lane run 3   clock tree      0 (+45.7)   0         0 (+8.7)   19        -       not read   lane_route.rst
+lane run 4   global route    not read    not read  not read   19        -       not read   lane_route.rst
+lane run 5   global route    not read    not read  not read   541 (1)   -       not read   lane_route.rst
+lane run 6   global route    not read    not read  not read   14        -       not read   lane_route.rst
+lane run 6b  global route    not read    not read  not read   5         -       not read   lane_route.rst
+top run 6    clock tree      -565.9      -303,245  +8.6       -         -       not read   top_route.rst
+top run 7    clock tree      -51.2       -11,415   -3.2       352 (1)   -       not read   top_route.rst
+top run 8    global route    not read    not read  not read   352 (1)   -       not read   top_route.rst
+top run 10   global route    not read    not read  not read   0         -       not read   top_route.rst
+top run 11   global route    not read    not read  not read   0         -       not read   top_route.rst
+top run 12   clock tree      -79.8       -1,184    0 (+10)    -         -       not read   top_route.rst
+top run 12   detailed route  not read    not read  not read   0         14 (2)  not read   top_route.rst
+lane run 6   detailed route  not read    not read  not read   14        7 (2)   not read   lane_route.rst
+lane run 7   sign-off        -171.4      -2,953    -48.2      14        61      4,794 um2  lane_route.rst
+top run 13   sign-off        -174.1      -10,740   -115.4     0         14      5,867 um2  top_route.rst
+===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
 iterations; the route was stopped there.
 
 (2) The router's own count after its latest optimization iteration (lane 46
-iterations, top 12), read while both routes were still running. No level has
-a finished routed database at this commit, so no sign-off figure exists.
+iterations, top 12), read while both routes were still running; neither
+finished.
+
+Sign-off rows are the whole ``signoff run`` of the routed level
+(``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
+specification's uncertainty and derates, router violations after the
+router's last pass, and the cell area of the level's own standard cells. Lane
+run 7 and top run 13 are the global-route databases of lane run 6 and top run
+12, routed again with the router stopped after 16 and 12 passes.
 
 Clock-tree figures are the flow's repair summary, with both corners loaded
 and placement parasitics; hold of top run 12 is the repair's target margin.
@@ -52,4 +61,6 @@ runs are in ``bench.rst``, and the cell counts at synthesis in
 ``synthesis_size.rst``.
 
 The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
-(top run 5) show the placed levels.
+(top run 5) show the placed levels, and ``mvs_lane_routed.png`` (lane run 7)
+and ``mvs_top_routed.png`` (top run 13, with the lanes' layout merged) the
+routed ones, drawn from their GDS by ``scripts/layout_picture.py``.

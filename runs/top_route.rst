@@ -2,9 +2,9 @@
 .. top_route.rst  Scan, clock tree and routing of mvs_top
 .. ----------------------------------------------------------------------------
 
-========================================================
-Run record: top scan, clock tree and routing (runs 6-10)
-========================================================
+============================================================
+Run record: top scan, clock tree and routing (runs 6 to 13)
+============================================================
 
 1 Runs
 ======
@@ -121,7 +121,167 @@ iteration was as follows.
 
    21050 3506 2718 165 39 25 25 18 18 17 17 14
 
-5 Open
+5 Top run 13
+============
+
+Top run 13 took top run 12's global-route database, with unchanged inputs,
+and routed it again with eight threads and the router stopped after 12
+passes (``DETAILED_ROUTE_END_ITERATION = 12``). The passes repeat run 12's
+counts, down to 14 after 1 h 44 min beside the lane's route and sign-off run.
+
+Fill, the final report and the GDS merge were then run with the routed lane's
+views and GDS (lane run 7), by the flow's ``do-finish`` and ``do-gds``
+targets, because the flow's ``finish`` target saw the newer lane views and
+started the top again from synthesis. It was stopped in placement, with
+the stages after it untouched, and the files of the stages it redid (up to
+global placement) belong to no run. So top run 13 was placed, clock-tree
+built and routed with the lane views of lane run 6's clock-tree database, and
+timed at the end with those of the routed lane; the clock insertion of the
+two differs by under 1 ps (``lane_route.rst``, Section 6).
+
+The final report stopped on the first try:
+
+::
+
+   [WARNING PSM-0020] M8 has zero resistance.
+   [WARNING PSM-0020] M9 has zero resistance.
+   [ERROR PSM-0021] Resistance map constains invalid values.
+
+The platform gives M8 and M9 no resistance. ``flow/mvs_top/final_rc.tcl``
+(``PRE_FINAL_REPORT_TCL``) now sets those of the kit's extraction rules.
+
+6 Sign-off of top run 13
+========================
+
+``signoff run signoff/mvs_top.toml --record`` on top run 13 (whole, func
+and shift at SS, TT and FF, 26 minutes) ended with SIGNOFF FAIL: 15 checks
+passed, levels is open because the lane is, and equiv, rtl, structure,
+crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical and goals
+failed. What each was and what became of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Figure
+     - Outcome
+   * - structure
+     - 12 constant ``score_data`` bits, ``doc_data[287]`` unread
+     - the record's zero flag bits and the reserved bit, now under
+       ``[[allow]]``; passes (``--only``, same database)
+   * - crossings
+     - 468 crossings with no entry
+     - the resets, the ring's toggles and held words, and the lanes' tied
+       ``up_tag`` bit, now under ``[[crossing]]``; passes (``--only``)
+   * - goals
+     - die area 129,921.4 um2 against 129,921
+     - the goal had the width rounded to 466.72 um; it now holds the
+       outline's 129,921.4 um2 rounded up
+   * - equiv, rtl
+     - 8 lane ``scan_in`` pins differ
+     - ``tool:`` rows; ``[[inserted]]`` cannot name a block's pins
+   * - rtl
+     - 19 registers of ``u_prune`` differ
+     - pending; reads as a merge of equal registers in synthesis
+   * - macros
+     - 10 LEF differences for ``mvs_lane``
+     - pending; placed with the clock-tree database's LEF
+   * - routing, lvs, drc
+     - 14 violations, 2 shorts; 3 LVS shorts; 2 M4 spacing markers
+     - pending; the north-west corner pins, six SRAM pins, and a marker in
+       ``u_lane1``'s pin corner
+   * - ir
+     - VSS 4.10%, VDD 3.55% against 2%
+     - pending; worst at ``u_lane3``
+   * - slack
+     - setup -174.1 ps (253 endpoints); hold -115.4 ps at FF (608)
+     - pending
+   * - clocks
+     - port skew up to 63.8 ps; clock slew 253.7 ps at TT
+     - pending
+   * - electrical
+     - 134 slew misses at SS, worst 578 ps
+     - pending
+
+Other figures of the run: 35,199 cells at synthesis, 5,866.5 um2 of the top's
+own cells, 867,390 um of wire, 264.7 mW on the workload at TT with each lane
+counted at its own run's 47.04 mW.
+
+7 Diagnosis
+===========
+
+*Setup.* The worst paths start at the core reset synchronizer's output and
+end at synchronous resets across the staging logic (-174.1 ps), and at
+``doc_ready`` through its reset AND (-99.5 ps). The synchronized reset fans
+out across the core through a chain of repair buffers (six in series on the
+worst path, 0.86 ns from the synchronizer's clock pin to the endpoint), with
+no register stage between the synchronizer and its loads.
+
+*Hold and clock slew.* The worst hold misses are between flip-flops of one
+clock whose capture clock comes late from a leaf buffer with a long routed
+net: ``clkbuf_leaf_21_ring_clk`` takes 144 ps and leaves a 122 ps slew at its
+sinks, so the second stage of ``u_ring_link_reset_sync`` is clocked 170 ps
+after the first. The clock slew miss (253.7 ps at TT) is of the same kind.
+The tree was built and hold repaired on placement parasitics; the routed
+clock nets came out longer.
+
+*Macro clock buffers.* Each macro's own clock buffer is driven from a tree
+net chosen for its arrival, not its distance, so ``clkbuf_macro_u_lane3``
+takes a 578 ps slew at its input at SS, and an SRAM's buffer can clock it
+later than the registers that feed it (-70 ps of hold at
+``u_staging/u_info_b``).
+
+*IR drop.* The drop is worst at ``u_lane3``, where each lane draws its own
+run's 47 mW through its M6 pins from the top's M7 straps.
+
+*Corner pins.* As in run 12, the west pins packed into the top of the north
+window break spacing with the M6 straps and short each other there.
+
+8 Own checks on top run 13
+==========================
+
+================================  ============================================
+Check                             Result
+================================  ============================================
+scan shift (``scan_shift.sh``)    pass: 10 chains (5,002, 2,448, 2,911,
+                                  5,579, 2,458, 2,324, 3,556, 512, 512, 327
+                                  flops with the lanes' chains inside), 6,079
+                                  shift cycles, 158 s
+floorplan and channels            pass (``check_floorplan.tcl`` on the final
+                                  database)
+SLVT share                        0.0% (0 of 42,454 cells), limit 35%
+IR sum (``ir_sum.py``)            fail: VDD 0.41% + 3.55% = 3.97%, VSS 0.49%
+                                  + 4.10% = 4.59%, limit 2.5%
+kit update, func SS, extracted    fail to run: after the flow's extraction,
+                                  read_spef finds no net for 7 drivers of the
+                                  cloned clock gate
+                                  ``clone_1_u_doc_in/u_skid_gate/u_icg``
+                                  (STA-1650), and the script stops on
+                                  unannotated drivers
+kit update, func SS, estimate     on global routes: WNS -165.6 to -193.3
+                                  ps, wire C x1.091; the update needs 27.7 ps
+                                  of setup margin
+flat timing (``flat_timing.sh``,  fail: setup at SS -174.1 ps (TNS -12.08 ns)
+both netlists, signoff's SPEF of  in func; hold at FF -115.4 ps (TNS
+each level and lane copy)         -22.17 ns in func, -5.66 ns in shift);
+                                  shift setup +5,081.9 ps
+flat timing of the links          setup at SS +47.8 ps to the lanes, +486.5
+                                  ps from them; hold at FF +82.3 ps to the
+                                  lanes, -8.4 ps from them
+================================  ============================================
+
+Flat timing first failed to read the SPEF of both levels: sign-off writes them
+with the divider ``|``, because its flat names hold slashes, and the netlist
+reader keeps those slashes escaped, so ``u_doc_in/_3030_`` was not found.
+``scripts/flat_timing.tcl`` now reads a copy with the divider ``/`` and every
+slash of a name escaped. The link figures are new in that script (R14).
+
+The kit-update figure of the top is therefore an estimate on global routes,
+not on extracted wires. Escaping the '/' in those names in the SPEF did not
+help (tried, not kept).
+
+9 Open
 ======
 
 Top run 12 was still in detailed routing when this record was written. Its

@@ -107,15 +107,28 @@ if {[llength $lanes] != 4} {
 puts "flat_timing: lanes [join $lanes {, }]"
 
 # Sign-off writes the divider of a flat layout as |, because its names hold
-# slashes, so each file is read with its own divider.
+# slashes. The netlist reader keeps such a name's slashes escaped, so a copy
+# of the file is read with the divider / and every slash of a name escaped
+# (the routed top of top run 13 lost u_doc_in/_3030_ otherwise).
 proc read_parasitics {path args} {
-    set header [read [open $path] 2000]
+    set channel [open $path]
+    set header [read $channel 2000]
+    close $channel
     if {![regexp -line {^\*DIVIDER (\S)} $header -> divider]} {
         fail "no *DIVIDER in $path"
     }
-    sta::set_path_divider $divider
+    if {$divider ne "/"} {
+        set copy $::report_dir/[file rootname [file tail $path]]_${::mode}_[incr ::spef_copies].spef
+        set escape [format {/^\*DIVIDER/!{s#/#\\/#g;s#%s#/#g};s#^\*DIVIDER .*#*DIVIDER /#} $divider]
+        if {[catch {exec sed -e $escape $path > $copy} message]} {
+            fail "cannot rewrite $path: $message"
+        }
+        set path $copy
+    }
     set log [captured { read_spef {*}$args $path }]
-    sta::set_path_divider /
+    if {$divider ne "/"} {
+        file delete $path
+    }
     puts -nonewline $log
     if {[regexp {Warning[^\n]* not found[^\n]*} $log lost]} {
         fail "$path does not fit the netlist: $lost"
@@ -200,6 +213,20 @@ file mkdir $report_dir
 set report $report_dir/flat_${mode}_$corner.rpt
 report_checks -path_delay $side -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $report
 report_check_types -max_slew -max_capacitance -violators >> $report
+
+# Link paths between the top's link registers and the lanes' port registers,
+# in each direction (design review R14)
+proc link_slack {from to} {
+    set paths [find_timing_paths -from $from -to $to -path_delay $::side -group_path_count 1]
+    if {[llength $paths] == 0} {
+        fail "no $::check path for the links"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set down_links [link_slack [get_cells dn_*_q*] [get_cells u_lane*/dn_*_q*]]
+set up_links   [link_slack [get_cells u_lane*/*up_*] [get_cells up_*_q*]]
+puts [format "flat_timing %s %s: link %s slack, top to lanes %+.1f ps, lanes to top %+.1f ps" \
+    $mode $corner $check $down_links $up_links]
 
 set note [expr {$parasitics ? "" : ", no parasitics"}]
 puts [format "flat_timing %s %s: %s WNS %+.1f ps, TNS %.1f ps%s" $mode $corner $check $worst $total $note]

@@ -97,3 +97,6 @@ export POST_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/grt_repair.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MVS_TOP_FLOW)/final_rc.tcl

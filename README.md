@@ -10,11 +10,11 @@ the score stream. The top holds 10 SRAMs and each lane 6, 34 in all. A 512-bit
 pass-through bus of a neighbouring block crosses the spine on its own clock,
 and a 100 MHz register ring carries the settings.
 
-![Placed top level](runs/mvs_top_placed.png)
+![Routed top level](runs/mvs_top_routed.png)
 
-The placed top (top run 5, before the logic column was widened): four lanes
-two a side of the spine, the score banks and staging macros in two tiers, the
-core logic in the central column.
+The routed top with the lanes' layout merged (top run 13, M2 to M7): four
+lanes two a side of the spine, the score banks and staging macros in two
+tiers, the core logic in the central column.
 
 ## Targets and results
 
@@ -33,52 +33,74 @@ are in `runs/`.
 | Top own cells at synthesis | about 15,000 (ceiling 45,000) | 35,130 | top run 5, 8056ef4 |
 | Lane utilization | 54% at the start | 53.9% placed | lane run 6, 62cdf17 |
 | Plain channels between lanes | at most 12 um | 11.98 um | check_floorplan, top run 10 |
-| Die | about 1.6 : 1 | 466.72 x 278.37 um (1.68 : 1), a goal at RTL freeze | top run 10, 62cdf17 |
+| Die | about 1.6 : 1 | 466.722 x 278.37 um (1.68 : 1), a goal at RTL freeze | top run 10, 62cdf17 |
 | Core clock, SS 0.63 V 100 C | 909 ps, 27 ps setup and 8 ps hold uncertainty | in every SDC | |
 | Scan chains | per clock domain, through every flop but the reset synchronizers | lane 2 chains (2,323 and 2,322), top 10 chains with the lanes' chains inside; scan shift passes | `scripts/scan_shift.sh`, lane run 6, top run 8 |
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
-| SLVT share | at most 35% per level | lane 0.1% at the tree | `scripts/slvt_share.tcl`, lane run 3 |
+| SLVT share | at most 35% per level | lane 0.1%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 7, top run 13 |
 | Lane global route | no overflow | 14 edges over a FIFO macro, left to the detailed router | lane run 6 |
-| Top global route | no overflow | 0 | top runs 10 and 11 |
+| Top global route | no overflow | 0 | top runs 10 to 13 |
+| Setup at SS, 909 ps | no negative slack | lane -171.4 ps, top -174.1 ps; flat -174.1 ps | signoff, lane run 7, top run 13; `scripts/flat_timing.sh` |
+| Hold at FF | no negative slack | lane -48.2 ps, top -115.4 ps; flat -115.4 ps | as above |
+| Port-register skew | at most 45.45 ps | lane 64.7 ps, top 63.8 ps | signoff clocks, lane run 7, top run 13 |
+| Router violations | none | lane 61, top 14 | lane run 7, top run 13 |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49%, top 4.10%, sum 4.59% | signoff ir, `scripts/ir_sum.py`, lane run 7, top run 13 |
+| Kit update, M1 to M5 +12% C | 30 ps of setup margin (R9) | needs 24.4 ps (lane, extracted), 27.7 ps (top, global-route estimate) | `scripts/kit_update_timing.tcl`, lane run 7, top run 13 |
+| Power, workload at TT | | lane 47.04 mW, top 264.7 mW with four lanes | signoff power, lane run 7, top run 13 |
 
 ## State
 
 The design is **not signed off**.
 
-No whole `signoff run` has been made yet at either level, because neither
-level has finished detailed routing at this commit. Lane run 6 was down to 7
-router violations after 46 iterations and top run 12 to 14 after 12, both
-still running (`runs/README.rst`). No routed database, GDS or sign-off figure
-of either level is recorded yet.
+Both levels are routed to GDS and have had a whole `signoff run` in func and
+shift mode at every corner (`runs/signoff.rst`): the lane (lane run 7) says
+SIGNOFF OPEN, with 23 checks passed; the top (top run 13) said SIGNOFF FAIL
+on its first run, and what failed is either answered in its configuration
+(structure, crossings, the die-area goal's rounding) or listed in
+`signoff/pending` with its figure. Nothing is waived.
 
 Closed:
 
-* RTL of both levels, frozen, with the reference model, twelve bench runs
-  passing at both levels, the mutant bars met, and 100% line and branch
-  coverage, all in CI.
-* Scan chains stitched by the flow at both levels, checked by the lane target
-  check and pushed through by the scan shift simulation.
-* Clock trees with the project's own hooks: macro clocks fed at their own
-  arrival and gated subtrees balanced (`doc/plan.rst`, Section 7.1).
-* Global routing of the top with no overflow (top runs 10 and 11).
-* The project's own checks: four-state reset simulation, scan shift, SLVT
-  share, lane targets and utilization, the top's floorplan and channels, the
-  sum of both levels' IR drop, flat timing and kit-update timing
-  (`scripts/signoff.sh`).
+* RTL of both levels, frozen, with the reference model, the bench runs
+  passing at both levels and on both levels' synthesised and final netlists,
+  the mutant bars met, and 100% line and branch coverage, all in CI.
+* Scan chains stitched by the flow at both levels, and shifted through every
+  chain of both final netlists by `scripts/scan_shift.sh`.
+* Clock trees with the project's own hooks (`doc/plan.rst`, Section 7.1),
+  global routing of the top with no overflow, GDS of both levels with the
+  lanes merged into the top.
+* Checks that pass at both levels: lock, design, bench, coverage, mutants,
+  gatesim, size, placement, grid, parasitics, corners, power, exceptions,
+  constrained and sdc; at the lane also structure, crossings, equiv, rtl,
+  macros, drc (on the windows the tool drew), ir and goals.
 
-Open:
+Open (`signoff/pending`, `runs/lane_route.rst`, `runs/top_route.rst`):
 
-* The lane's global route leaves 14 overflowed edges over its lower FIFO
-  macro for the detailed router (`runs/lane_route.rst`). A 26 um link strip
-  brought it to 5 (lane run 6b).
-* The top missed setup by 51 ps and hold by 3 ps after its tree in top run 7,
-  and its timing after routing is not read yet (`runs/top_route.rst`).
-* One mutant survives, which Verilator cannot show (`runs/bench.rst`).
-* Cell counts are over the requirements' estimates (`runs/synthesis_size.rst`),
+* Timing: setup -171.4 ps (lane, input paths loaded with hold buffers) and
+  -174.1 ps (top, the synchronized core reset's fanout); hold -48.2 ps (lane)
+  and -115.4 ps (top, leaf clock nets longer after routing); port-register
+  skew 64.7 and 63.8 ps against 45.45 ps; slew misses at both levels, clock
+  slew at the top.
+* Routing: 61 router violations in the lane's down-link pin corner and 14 at
+  the top's north-west corner pins and SRAM pins, with their LVS shorts; the
+  lane's global route leaves 14 overflowed edges to the detailed router.
+* IR drop of the top: 4.10% against 2%.
+* The top's rtl check: 19 registers of `u_prune`, read as a merge of equal
+  registers in synthesis and not yet proved either way.
+* `tool:` rows: `[[inserted]]` cannot name the lanes' scan inputs, which the
+  stitch rewires, so equiv and rtl at the top fail on those 8 pins;
+  `scripts/scan_shift.sh` stands in for them.
+* Top run 13 was placed with the lane's LEF from its clock-tree database, so
+  macros fails on `mvs_lane`'s LEF; the kit-update timing of the top could
+  not annotate a cloned clock gate after extraction, so its figure is a
+  global-route estimate.
+* Own checks that fail: lane utilization in the final database (59.1%
+  against 54% planned at placement), the IR sum, flat timing and kit-update
+  timing (negative slack before the update).
+* One mutant survives, which Verilator cannot show (`runs/bench.rst`). Cell
+  counts are over the requirements' estimates (`runs/synthesis_size.rst`),
   and the lanes' scan chains (2,322 and 2,323 flops) are far longer than
   1,000, since each lane has two chains for 4,645 flops.
-* IR drop, DRC, LVS, gate-level simulation, flat timing on the routed levels
-  and the kit-update ECO have not been run.
 
 ## RTL freeze
 
@@ -86,12 +108,17 @@ The RTL is frozen at commit d600e09 (`rtl/` has not changed since). After
 freeze an RTL change needs a reason from a report, a review or a failing test.
 The outline that the 54% lane utilization gives is stated in `doc/plan.rst`,
 Section 6.6, and is a goal on `die_area_um2` in both sign-off configurations:
-lane 146.88 x 127.17 um (18,679 um2), die 466.72 x 278.37 um (129,921 um2).
+lane 146.88 x 127.17 um (18,679 um2), die 466.722 x 278.37 um (129,921.4 um2,
+a goal of at most 129,922 um2).
 
 ## Required tools
 
 * `signoff`, the sign-off command installed on the machine, which judges every
-  level. Only its SIGNOFF PASS is sign-off.
+  level. Only its SIGNOFF PASS is sign-off. Where it cannot serve the design,
+  the item stays open in a row of `signoff/pending` whose reason starts with
+  `tool:`, and the project's own check stands in: at present the lanes' scan
+  inputs at the top, which `[[inserted]]` cannot name, for which
+  `scripts/scan_shift.sh` shifts every chain through the lanes.
 * OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, OpenROAD,
   OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
