@@ -106,6 +106,46 @@ pass on the same database (``--only structure,crossings``); the goal's
 rounding was corrected (``top_route.rst``, Section 6). The rest stands in
 ``signoff/pending``.
 
+The second whole run on the same database, after the configuration entries
+and the pending rows (38 minutes, beside a detailed route):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 25 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  bench        17 of 17 items passed, 62 s
+   PASS  crossings    6 of 6 items passed, 82 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  coverage     5 of 5 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 133 s
+   PASS  parasitics   3 of 3 items passed, 181 s
+   OPEN  electrical   7 of 13 items passed, 182 s
+   PASS  corners      11 of 11 items passed, 183 s
+   OPEN  slack        34 of 42 items passed, 184 s
+   OPEN  equiv        5 of 6 items passed, 205 s
+   PASS  gatesim      24 of 24 items passed, 347 s
+   OPEN  macros       18 of 19 items passed, 438 s
+   PASS  power        5 of 5 items passed, 507 s
+   PASS  mutants      2 of 2 items passed, 649 s
+   OPEN  ir           0 of 2 items passed, 684 s
+   OPEN  rtl          4 of 6 items passed, 729 s
+   OPEN  lvs          6 of 7 items passed, 854 s
+   PASS  exceptions   3 of 3 items passed, 1267 s
+   OPEN  clocks       17 of 22 items passed, 1268 s
+   PASS  constrained  19 of 19 items passed, 1268 s
+   PASS  sdc          22 of 22 items passed, 1271 s
+   OPEN  routing      4 of 8 items passed, 1296 s
+   OPEN  drc          3 of 4 items passed, 2259 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN mvs_top (not signed off): 18 passed; open: equiv, rtl,
+   macros, routing, ir, drc, lvs, slack, clocks, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Levels is open because the lane's run says OPEN.
+
 Selected failing items, as printed:
 
 ::

@@ -57,7 +57,8 @@ shift mode at every corner (`runs/signoff.rst`): the lane (lane run 7) says
 SIGNOFF OPEN, with 23 checks passed; the top (top run 13) said SIGNOFF FAIL
 on its first run, and what failed is either answered in its configuration
 (structure, crossings, the die-area goal's rounding) or listed in
-`signoff/pending` with its figure. Nothing is waived.
+`signoff/pending` with its figure, after which its second run says SIGNOFF
+OPEN, with 18 checks passed. Nothing is waived.
 
 Closed:
 
