@@ -113,9 +113,10 @@ were updated from the whole sign-off runs of lane run 7 and top run 13.
        route is 30 ps at SS.
      - timing of the first routed database with the updated capacitance,
        runs/
-     - run: the update costs 24.4 ps at the lane (extracted, lane run 7) and
-       27.7 ps at the top (global-route estimate, top run 13), within the
-       30 ps planned; neither level has that margin yet
+     - failed: the update costs 24.4 ps at the lane (extracted, lane run 7) and
+       27.7 ps at the top (global-route estimate, top run 13), and 37.9 ps
+       at the top extracted (top run 14), over the 30 ps planned; neither
+       level has that margin yet
    * - R10
      - The size check allows 1.5 times the locked cell count, so a 69,000-cell
        lane passes against 46,000.

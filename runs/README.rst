@@ -36,6 +36,7 @@ top run 12   detailed route  not read    not read  not read   0         14 (2)  
 lane run 6   detailed route  not read    not read  not read   14        7 (2)   not read   lane_route.rst
 lane run 7   sign-off        -171.4      -2,953    -48.2      14        61      4,794 um2  lane_route.rst
 top run 13   sign-off        -174.1      -10,740   -115.4     0         14      5,867 um2  top_route.rst
+top run 14   sign-off        -149.8      -46,480   -113.5     0         13      5,882 um2  top_route.rst
 ===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -50,7 +51,8 @@ Sign-off rows are the whole ``signoff run`` of the routed level
 specification's uncertainty and derates, router violations after the
 router's last pass, and the cell area of the level's own standard cells. Lane
 run 7 and top run 13 are the global-route databases of lane run 6 and top run
-12, routed again with the router stopped after 16 and 12 passes.
+12, routed again with the router stopped after 16 and 12 passes. Top run 14
+is the top from synthesis with the routed lane's views.
 
 Clock-tree figures are the flow's repair summary, with both corners loaded
 and placement parasitics; hold of top run 12 is the repair's target margin.

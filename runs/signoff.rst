@@ -157,3 +157,49 @@ Selected failing items, as printed:
    fail drop/VSS: 4.1034 % (at most 2), 28.7 mV at u_lane3 (393.282, 69.254)
    fail drop/VDD: 3.5506 % (at most 2), 24.9 mV at u_lane3 (393.282, 68.87)
    fail macros: 8 of 2306 macro inputs differ from the synthesised netlist: u_lane3/scan_in[0], ...
+
+4 mvs_top, top run 14
+=====================
+
+The whole run of the top from synthesis with the routed lane's views
+(21 minutes):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 19 s
+   PASS  placement    4 of 4 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  bench        17 of 17 items passed, 50 s
+   PASS  crossings    6 of 6 items passed, 52 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  coverage     5 of 5 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 80 s
+   PASS  parasitics   3 of 3 items passed, 105 s
+   OPEN  electrical   7 of 13 items passed, 106 s
+   FAIL  slack        34 of 43 items passed, 108 s
+   PASS  corners      11 of 11 items passed, 112 s
+   OPEN  equiv        5 of 6 items passed, 136 s
+   FAIL  macros       19 of 20 items passed, 171 s
+   PASS  gatesim      24 of 24 items passed, 196 s
+   PASS  power        5 of 5 items passed, 350 s
+   PASS  mutants      2 of 2 items passed, 442 s
+   OPEN  ir           0 of 2 items passed, 501 s
+   OPEN  lvs          6 of 7 items passed, 570 s
+   PASS  exceptions   3 of 3 items passed, 752 s
+   OPEN  clocks       17 of 22 items passed, 752 s
+   PASS  constrained  19 of 19 items passed, 752 s
+   PASS  sdc          22 of 22 items passed, 754 s
+   OPEN  routing      4 of 8 items passed, 825 s
+   OPEN  rtl          4 of 6 items passed, 842 s
+   OPEN  drc          3 of 4 items passed, 1243 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF FAIL mvs_top (not signed off): 18 passed; failed: macros, slack;
+   open: equiv, rtl, routing, ir, drc, lvs, clocks, electrical, levels
+
+Macros and slack failed on rows of run 13 that no longer matched and on the
+new setup miss at TT. With the rows renewed, ``--only
+slack,macros,clocks,electrical`` on the same database gives OPEN for slack,
+clocks and electrical and PASS for macros; the whole run was not repeated.
+``signoff.csv`` holds this run's figures.

@@ -248,8 +248,11 @@ scan shift (``scan_shift.sh``)    pass: 10 chains (5,002, 2,448, 2,911,
                                   5,579, 2,458, 2,324, 3,556, 512, 512, 327
                                   flops with the lanes' chains inside), 6,079
                                   shift cycles, 158 s
-floorplan and channels            pass (``check_floorplan.tcl`` on the final
-                                  database)
+floorplan and channels            macros, pins, lanes and channels pass; the
+                                  utilization rows fail (100.0%) because the
+                                  check counts the final database's fill
+                                  cells, a fault of how ``scripts/signoff.sh``
+                                  calls it on 6_final
 SLVT share                        0.0% (0 of 42,454 cells), limit 35%
 IR sum (``ir_sum.py``)            fail: VDD 0.41% + 3.55% = 3.97%, VSS 0.49%
                                   + 4.10% = 4.59%, limit 2.5%
@@ -281,9 +284,46 @@ The kit-update figure of the top is therefore an estimate on global routes,
 not on extracted wires. Escaping the '/' in those names in the SPEF did not
 help (tried, not kept).
 
-9 Open
-======
+9 Top run 14
+============
 
-Top run 12 was still in detailed routing when this record was written. Its
-GDS needs the lane's GDS, which comes from lane run 6. Neither level has a
-whole sign-off run yet.
+Top run 14 is the top from synthesis to GDS with the committed inputs and the
+routed lane's views and GDS (lane run 7), eight threads, 2 h 20 min, of which
+detailed routing took 1 h 33 min (12 passes, 13 violations). Global route had
+no overflow; the repair after the tree inserted 4,335 hold buffers (3,602 in
+run 12). Its whole sign-off run (21 minutes) passed 18 checks; macros, which
+failed on the lane's LEF in run 13, now passes. The run said FAIL only
+because two pending rows of run 13 no longer matched (the LEF row, and
+output setup, which now meets) and setup at TT newly failed; the rows were
+renewed from this run and ``--only slack,macros,clocks,electrical`` on the
+same database then says OPEN for each.
+
+=====================  ========================  ==========================
+Figure                 Top run 13                Top run 14
+=====================  ========================  ==========================
+setup WNS, SS          -174.1 ps (253, -10.74    -149.8 ps (589, -46.48 ns),
+                       ns), core reset fanout    document port gate enables
+hold WNS, FF           -115.4 ps (608)           -113.5 ps (953), document
+                                                 port skid to port registers
+port-register skew     63.8 ps at FF             104.2 ps at SS
+clock slew, TT         253.7 ps                  296.1 ps
+router violations      14, 2 shorts              13 (11 in sign-off), 1 short
+IR drop, VSS           4.10%                     4.10%
+kit update (R9)        27.7 ps, estimate         37.9 ps extracted, 33.3 ps
+                                                 estimate
+=====================  ========================  ==========================
+
+The kit-update extraction annotates every net of run 14, which has no cloned
+clock gate. Scan shift passes on run 14 (10 chains, 6,080 cycles, 136 s) and
+its SLVT share is 0.0% (0 of 42,995 cells). Flat timing was read on run 13
+only. Run 14 is the top's current database; its timing is worse than run
+13's at the document port, whose registers now lie up to 104 ps from the
+mean arrival.
+
+10 Open
+=======
+
+Every miss of top run 14 stands in ``signoff/pending``. The fixes that the
+diagnoses point to (port-register balance, the reset's fanout, clock leaf
+nets after routing, macro clock buffer placement, the corner pins and the
+lane's down-link pin window) have not been tried.

@@ -12,7 +12,7 @@ and a 100 MHz register ring carries the settings.
 
 ![Routed top level](runs/mvs_top_routed.png)
 
-The routed top with the lanes' layout merged (top run 13, M2 to M7): four
+The routed top with the lanes' layout merged (top run 14, M2 to M7): four
 lanes two a side of the spine, the score banks and staging macros in two
 tiers, the core logic in the central column.
 
@@ -39,14 +39,14 @@ are in `runs/`.
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.1%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 7, top run 13 |
 | Lane global route | no overflow | 14 edges over a FIFO macro, left to the detailed router | lane run 6 |
-| Top global route | no overflow | 0 | top runs 10 to 13 |
-| Setup at SS, 909 ps | no negative slack | lane -171.4 ps, top -174.1 ps; flat -174.1 ps | signoff, lane run 7, top run 13; `scripts/flat_timing.sh` |
-| Hold at FF | no negative slack | lane -48.2 ps, top -115.4 ps; flat -115.4 ps | as above |
-| Port-register skew | at most 45.45 ps | lane 64.7 ps, top 63.8 ps | signoff clocks, lane run 7, top run 13 |
-| Router violations | none | lane 61, top 14 | lane run 7, top run 13 |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49%, top 4.10%, sum 4.59% | signoff ir, `scripts/ir_sum.py`, lane run 7, top run 13 |
-| Kit update, M1 to M5 +12% C | 30 ps of setup margin (R9) | needs 24.4 ps (lane, extracted), 27.7 ps (top, global-route estimate) | `scripts/kit_update_timing.tcl`, lane run 7, top run 13 |
-| Power, workload at TT | | lane 47.04 mW, top 264.7 mW with four lanes | signoff power, lane run 7, top run 13 |
+| Top global route | no overflow | 0 | top runs 10 to 14 |
+| Setup at SS, 909 ps | no negative slack | lane -171.4 ps, top -149.8 ps (top run 13: -174.1 ps, flat -174.1 ps) | signoff, lane run 7, top run 14; `scripts/flat_timing.sh` on top run 13 |
+| Hold at FF | no negative slack | lane -48.2 ps, top -113.5 ps (top run 13: -115.4 ps, flat -115.4 ps) | as above |
+| Port-register skew | at most 45.45 ps | lane 64.7 ps, top 104.2 ps | signoff clocks, lane run 7, top run 14 |
+| Router violations | none | lane 61, top 13 | lane run 7, top run 14 |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49%, top 4.10%, sum 4.59% | signoff ir, `scripts/ir_sum.py`, lane run 7, top runs 13 and 14 |
+| Kit update, M1 to M5 +12% C | 30 ps of setup margin (R9) | needs 24.4 ps (lane, extracted), 37.9 ps (top, extracted) | `scripts/kit_update_timing.tcl`, lane run 7, top run 14 |
+| Power, workload at TT | | lane 47.04 mW, top 264.7 mW with four lanes | signoff power, lane run 7, top run 14 |
 
 ## State
 
@@ -54,11 +54,14 @@ The design is **not signed off**.
 
 Both levels are routed to GDS and have had a whole `signoff run` in func and
 shift mode at every corner (`runs/signoff.rst`): the lane (lane run 7) says
-SIGNOFF OPEN, with 23 checks passed; the top (top run 13) said SIGNOFF FAIL
-on its first run, and what failed is either answered in its configuration
+SIGNOFF OPEN, with 23 checks passed. The top's first run (top run 13) said
+SIGNOFF FAIL, and what failed is either answered in its configuration
 (structure, crossings, the die-area goal's rounding) or listed in
-`signoff/pending` with its figure, after which its second run says SIGNOFF
-OPEN, with 18 checks passed. Nothing is waived.
+`signoff/pending` with its figure, after which its second run said SIGNOFF
+OPEN with 18 checks passed. Top run 14, built from synthesis with the routed
+lane's views, is the top's current database: its whole run passed 18 checks,
+and after its pending rows were renewed, the checks whose rows changed say
+OPEN (`runs/signoff.rst`). Nothing is waived.
 
 Closed:
 
@@ -78,11 +81,10 @@ Closed:
 Open (`signoff/pending`, `runs/lane_route.rst`, `runs/top_route.rst`):
 
 * Timing: setup -171.4 ps (lane, input paths loaded with hold buffers) and
-  -174.1 ps (top, the synchronized core reset's fanout); hold -48.2 ps (lane)
-  and -115.4 ps (top, leaf clock nets longer after routing); port-register
-  skew 64.7 and 63.8 ps against 45.45 ps; slew misses at both levels, clock
-  slew at the top.
-* Routing: 61 router violations in the lane's down-link pin corner and 14 at
+  -149.8 ps (top run 14, the document port's clock-gate enables); hold
+  -48.2 ps (lane) and -113.5 ps (top); port-register skew 64.7 and 104.2 ps
+  against 45.45 ps; slew misses at both levels, clock slew at the top.
+* Routing: 61 router violations in the lane's down-link pin corner and 13 at
   the top's north-west corner pins and SRAM pins, with their LVS shorts; the
   lane's global route leaves 14 overflowed edges to the detailed router.
 * IR drop of the top: 4.10% against 2%.
@@ -91,13 +93,13 @@ Open (`signoff/pending`, `runs/lane_route.rst`, `runs/top_route.rst`):
 * `tool:` rows: `[[inserted]]` cannot name the lanes' scan inputs, which the
   stitch rewires, so equiv and rtl at the top fail on those 8 pins;
   `scripts/scan_shift.sh` stands in for them.
-* Top run 13 was placed with the lane's LEF from its clock-tree database, so
-  macros fails on `mvs_lane`'s LEF; the kit-update timing of the top could
-  not annotate a cloned clock gate after extraction, so its figure is a
-  global-route estimate.
+* `make signoff` has not been run end to end: lane run 7 and top run 13
+  restarted from saved global-route databases, and top run 14 was built by
+  the flow's make directly with the committed inputs.
 * Own checks that fail: lane utilization in the final database (59.1%
-  against 54% planned at placement), the IR sum, flat timing and kit-update
-  timing (negative slack before the update).
+  against 54% planned at placement), the top's floorplan utilization rows on
+  the final database (which count fill cells, a fault of the call), the IR
+  sum, flat timing and kit-update timing (negative slack before the update).
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`). Cell
   counts are over the requirements' estimates (`runs/synthesis_size.rst`),
   and the lanes' scan chains (2,322 and 2,323 flops) are far longer than
