@@ -158,9 +158,10 @@ proc tap_feed {block feed x y name master} {
 # Each macro gets a clock buffer of its own beside its clock pin, fed from the
 # tree net whose arrival puts the macro ahead of the mean register by its
 # lead. An SRAM leads by SRAM_CLOCK_LEAD_PS, because its inputs need 50 ps of
-# hold and write paths have time to spare. A hardened block leads by its own
-# insertion delay, the largest clock tree path of its slow timing view, so
-# that its registers meet the top's.
+# hold and write paths have time to spare. A hardened block leads by the
+# mean arrival of its registers below its clock pin (the .clock file beside
+# its slow view, else the view's largest clock tree path), so that its port
+# registers meet the top's.
 set wire_ps_per_um 0.25
 set buffer_ps      25.0
 set repeater_um    70.0
@@ -169,6 +170,15 @@ set buffer_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 proc insertion_delay {master_name} {
     foreach library [split $::env(SLOW_LIB_FILES)] {
         if {![string match "*${master_name}*" [file tail $library]]} continue
+        set clock_file [file rootname $library].clock
+        if {[file exists $clock_file]} {
+            set channel [open $clock_file]
+            set text [read $channel]
+            close $channel
+            if {[regexp -line {^mean_register_arrival\s+([0-9.]+)} $text -> value]} {
+                return $value
+            }
+        }
         set channel [open $library]
         set text [read $channel]
         close $channel
@@ -212,25 +222,71 @@ proc port_means {block} {
 
 # Register tree held back for hardened blocks
 # A hardened block's registers sit its own insertion delay below its clock
-# pin, and its pin can be reached no earlier than the route from the port
-# allows. Where the top's registers would arrive before the block's, the
+# pin. Where the top's registers would arrive before the block's, the
 # register tree is delayed at its root, and the block is fed from the port
-# ahead of that delay.
+# ahead of that delay. What the block needs is measured on a trial feed from
+# the port's first load, since an estimate from the span fell 116 and 125 ps
+# short for the east lanes (top run 16).
+proc port_first_load {block port} {
+    set net [[$block findBTerm $port] getNet]
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            return [concat [list $net] [pin_location $load]]
+        }
+    }
+    return [concat [list $net] [lrange [[$block findBTerm $port] getFirstPinLocation] 1 2]]
+}
+
+proc trial_arrival {block pin port master repeater_um} {
+    lassign [port_first_load $block $port] feed from_x from_y
+    lassign [pin_location $pin] pin_x pin_y
+    set span    [ord::dbu_to_microns [expr {abs($pin_x - $from_x) + abs($pin_y - $from_y)}]]
+    set repeats [expr {int($span / $repeater_um)}]
+    set insts {}
+    set nets  {}
+    for {set step 0} {$step <= $repeats + 1} {incr step} {
+        set along  [expr {double($step) / ($repeats + 1) * (abs($pin_x - $from_x) + abs($pin_y - $from_y))}]
+        set x_move [expr {min($along, abs($pin_x - $from_x))}]
+        set y_move [expr {$along - $x_move}]
+        set x [expr {round($from_x + ($pin_x >= $from_x ? 1 : -1) * $x_move)}]
+        set y [expr {round($from_y + ($pin_y >= $from_y ? 1 : -1) * $y_move)}]
+        set buffer [odb::dbInst_create $block $master "clkbuf_trial_$step"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "clknet_trial_$step"]
+        $feed setSigType CLOCK
+        [$buffer findITerm Y] connect $feed
+        lappend insts $buffer
+        lappend nets $feed
+    }
+    $pin connect $feed
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
+    $pin disconnect
+    foreach inst $insts {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+    return $arrival
+}
+
 set needs {}
 foreach entry $::macro_clock_pins {
     lassign $entry pin port
     set master [[[$pin getInst] getMaster] getName]
     if {[string match fakeram* $master]} continue
-    set bterm [$block findBTerm $port]
-    lassign [$bterm getFirstPinLocation] found port_x port_y
-    lassign [pin_location $pin] pin_x pin_y
-    set span [ord::dbu_to_microns [expr {abs($port_x - $pin_x) + abs($port_y - $pin_y)}]]
-    set need [expr {$span * $wire_ps_per_um + (1 + int($span / $repeater_um)) * $buffer_ps +
-                    [insertion_delay $master]}]
+    set arrival [trial_arrival $block $pin $port $buffer_master $repeater_um]
+    set need [expr {$arrival + [insertion_delay $master]}]
+    utl::info FLW 929 "[[$pin getInst] getName]: clock pin reached at [format %.0f $arrival] ps\
+        from $port, registers at [format %.0f $need] ps."
     if {![dict exists $needs $port] || [dict get $needs $port] < $need} {
         dict set needs $port $need
     }
 }
+estimate_parasitics -placement
 set means [port_means $block]
 foreach port [dict keys $needs] {
     set need  [dict get $needs $port]
@@ -559,6 +615,8 @@ global_connect
 # Timing repair
 estimate_parasitics -placement
 report_clock_skew
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 repair_timing_helper
 
 detailed_placement

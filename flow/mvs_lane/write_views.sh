@@ -24,7 +24,7 @@ for corner in slow fast typical; do
         > "$VIEWS_DIR/write_views_$corner.log" 2>&1
 done
 
-cp "$VIEWS_DIR/mvs_lane.lef" "$VIEWS_DIR/mvs_lane_slow.lib" "$VIEWS_DIR/mvs_lane_fast.lib" build/mvs_top/lane/
+cp "$VIEWS_DIR/mvs_lane.lef" "$VIEWS_DIR"/mvs_lane_{slow,fast}.{lib,clock} build/mvs_top/lane/
 
 # The top merges the lane's layout into its own GDS, so the layout goes with
 # the views that were written from the final database.

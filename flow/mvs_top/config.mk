@@ -73,7 +73,7 @@ export CAP_MARGIN         = 20
 # A cloned clock gate joins the feed of its original wherever it is placed,
 # which left a 91 x 116 um clock net behind a small buffer (top run 14).
 export SKIP_GATE_CLONING  = 1
-export POST_GLOBAL_PLACE_TCL = $(MVS_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MVS_TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MVS_ROOT)/flow/common/supply_connect.tcl
 export PRE_RESIZE_TCL  = $(MVS_TOP_FLOW)/channel_cells.tcl
 export POST_RESIZE_TCL = $(MVS_TOP_FLOW)/place_repair.tcl

@@ -38,12 +38,16 @@ set via_channel    6.0
 set bank_halo      2.0
 set logic_width    50.0
 set passthru_band  10.0
+# Stacked SRAMs keep two rows apart. The first read pin lies 48 nm above a
+# macro's lower corner, and its wire broke M4 spacing to the obstruction of
+# an abutting macro below (six markers in top run 16).
+set macro_gap      0.54
 
 # Spine
 set side_width   [expr {$codes_width + $via_channel + $bank_width + $bank_halo}]
 set spine_width  [expr {2 * $side_width + $logic_width}]
-set outer_height [expr {2 * $codes_height + $info_height}]
-set inner_height [expr {2 * $bank_height}]
+set outer_height [expr {2 * $codes_height + $info_height + 2 * $macro_gap}]
+set inner_height [expr {2 * $bank_height + $macro_gap}]
 
 # Die
 set site_width  0.054
@@ -67,4 +71,5 @@ set spine_east    [expr {$staging_east + $codes_width}]
 # Tiers
 set outer_bottom  [expr {$mid_height - $outer_height / 2}]
 set outer_top     [expr {$mid_height + $outer_height / 2}]
-set inner_bottom  [expr {$mid_height - $bank_height}]
+set inner_bottom  [expr {$mid_height - $bank_height - $macro_gap / 2}]
+set inner_top     [expr {$mid_height + $bank_height + $macro_gap / 2}]

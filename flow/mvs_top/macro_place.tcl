@@ -31,9 +31,10 @@ place_fixed [macro_named mvs_lane u_lane2] $lane_east $lane_north MY
 place_fixed [macro_named mvs_lane u_lane3] $lane_east $lane_south R180
 
 # Score banks, inner tier
-place_fixed [macro_named fakeram7_256x256 *u_bank0/*] $bank_west $mid_height   MY
+set inner_north [expr {$mid_height + $macro_gap / 2}]
+place_fixed [macro_named fakeram7_256x256 *u_bank0/*] $bank_west $inner_north  MY
 place_fixed [macro_named fakeram7_256x256 *u_bank1/*] $bank_west $inner_bottom MY
-place_fixed [macro_named fakeram7_256x256 *u_bank2/*] $bank_east $mid_height   R0
+place_fixed [macro_named fakeram7_256x256 *u_bank2/*] $bank_east $inner_north  R0
 place_fixed [macro_named fakeram7_256x256 *u_bank3/*] $bank_east $inner_bottom R0
 
 # Staging, outer tier

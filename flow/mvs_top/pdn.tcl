@@ -16,12 +16,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 1.000
-# M8 and M9 at twice the density of M7: the lanes' current crosses M9, M8
-# and M7 in about equal shares of the drop (top run 14), and the denser mesh
-# halves the M8 and M9 paths and the M7 runs between V7 feeds.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.40  -offset 2.000
+# M7 to M9 at a 5.4 um pitch. The lanes' current crossed M9, M8 and M7 in
+# about equal shares of the drop (top run 14). With M8 and M9 at this pitch
+# VSS still dropped 2.05% (top run 16), so M7 follows, which also doubles the
+# V6 feeds into each lane's M6 pins. M8 and M9 take the widest strap that
+# keeps the 1.0 um spacing of wide metal at this pitch.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40  -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.700 -spacing 1.000 -pitch 5.40  -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.700 -spacing 1.000 -pitch 5.40  -offset 2.000
 
 # The default V6 and V8 arrays break the deck's cut spacing, so both get an
 # explicit cut pitch.

@@ -46,7 +46,6 @@ clear_rows $spine_east $channel_low $die_width $channel_high
 # Via channels
 # Staging pins rise to M5 and M6 between staging and banks, so no cell may
 # take the channel.
-set inner_top [expr {$inner_bottom + 2 * $bank_height}]
 clear_rows [expr {$bank_west - $via_channel}] $inner_bottom $bank_west $inner_top
 clear_rows [expr {$bank_east + $bank_width}] $inner_bottom $staging_east $inner_top
 
