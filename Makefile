@@ -8,10 +8,11 @@ NUM_CORES  ?= 8
 export FLOW_HOME NUM_CORES
 
 LANE_RESULTS = build/mvs_lane/results/asap7/mvs_lane/base
+LANE_REPAIR  = build/mvs_lane/repair/results/asap7/mvs_lane/eco
 TOP_RESULTS  = build/mvs_top/results/asap7/mvs_top/base
 
-.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds top-gds handoff early \
-        check-floorplan mutants signoff clean pictures kit-update
+.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds lane-repair top-gds handoff \
+        early check-floorplan mutants signoff clean pictures kit-update eco-lane eco-top
 
 # =============================================================================
 # Verification
@@ -43,15 +44,34 @@ top-synth:
 top-place:
 	scripts/flow_stage.sh mvs_top place
 
+# The routed lane takes two rounds of repair on its extracted parasitics (hold,
+# slew, setup), the second with a 5 ps hold margin, and the views are written
+# from the repaired database.
 lane-gds:
 	scripts/flow_stage.sh mvs_lane finish
-	flow/mvs_lane/write_views.sh $(LANE_RESULTS)/6_final.odb
+	$(MAKE) lane-repair
+	flow/mvs_lane/write_views.sh $(LANE_REPAIR)/6_final.odb
+
+lane-repair:
+	ECO_KIT=installed eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_first
+	ECO_KIT=installed ECO_HOLD_MARGIN=5 eco/eco.sh mvs_lane \
+	    build/mvs_lane/repair_first/results/asap7/mvs_lane/eco/6_final.odb build/mvs_lane/repair
 
 top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish
 
 handoff: top-gds
 	scripts/handoff.sh
+
+# =============================================================================
+# Kit update
+# =============================================================================
+
+eco-lane:
+	ECO_KIT=derived eco/eco.sh mvs_lane $(LANE_REPAIR)/6_final.odb build/eco/mvs_lane
+
+eco-top:
+	ECO_KIT=derived LANE_ECO_VIEWS=build/eco/mvs_lane/views eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/eco/mvs_top
 
 # =============================================================================
 # Checks
@@ -72,7 +92,7 @@ kit-update:
 	python3 tests/kit_update/check_derived_kit.py
 
 pictures:
-	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_RESULTS)/6_final.gds runs/mvs_lane_routed.png:1000
+	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_REPAIR)/6_final.gds runs/mvs_lane_routed.png:1000
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds runs/mvs_top_routed.png:1600 \
 	    runs/mvs_top_routed_small.png:800
 

@@ -13,10 +13,13 @@ rm -rf "$out"
 
 for level in mvs_lane mvs_top; do
     results=build/$level/results/asap7/$level/base
+    final=$results
+    [ $level = mvs_lane ] && final=build/mvs_lane/repair/results/asap7/mvs_lane/eco
     mkdir -p "$out/$level"
-    for view in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do
-        cp "$results/$view" "$out/$level/$level.${view#6_final.}"
+    for view in 6_final.gds 6_final.v 6_final.spef; do
+        cp "$final/$view" "$out/$level/$level.${view#6_final.}"
     done
+    cp "$results/6_final.sdc" "$out/$level/$level.sdc
 done
 
 for view in mvs_lane.lef mvs_lane_slow.lib mvs_lane_fast.lib mvs_lane_typical.lib; do

@@ -37,6 +37,7 @@ signed_off() {
 }
 
 lane=build/mvs_lane/results/asap7/mvs_lane/base
+lane_final=build/mvs_lane/repair/results/asap7/mvs_lane/eco
 top=build/mvs_top/results/asap7/mvs_top/base
 mkdir -p build/make_signoff
 
@@ -45,7 +46,8 @@ mkdir -p build/make_signoff
 # =============================================================================
 
 step "flow mvs_lane to GDS" scripts/flow_stage.sh mvs_lane finish
-step "lane views" flow/mvs_lane/write_views.sh $lane/6_final.odb
+step "routed repair mvs_lane" make lane-repair
+step "lane views" flow/mvs_lane/write_views.sh $lane_final/6_final.odb
 step "signoff mvs_lane" signed_off build/make_signoff/mvs_lane.log signoff/mvs_lane.toml
 
 # =============================================================================
@@ -60,7 +62,7 @@ step "signoff mvs_top" signed_off build/make_signoff/mvs_top.log signoff/mvs_top
 # =============================================================================
 
 lane_utilization() {
-    DATABASE=$lane/6_final.odb openroad -exit -no_splash -threads 2 scripts/lane_utilization.tcl
+    DATABASE=$lane_final/6_final.odb openroad -exit -no_splash -threads 2 scripts/lane_utilization.tcl
 }
 top_floorplan() {
     FLOORPLAN_ODB=$1 FLOORPLAN_STAGE=placed LANE_VIEWS=build/mvs_top/lane \
@@ -86,17 +88,17 @@ kit_update() {
 
 step "reset check mvs_lane" scripts/reset_check.sh mvs_lane
 step "reset check mvs_top" scripts/reset_check.sh mvs_top
-step "scan shift mvs_lane" scripts/scan_shift.sh mvs_lane $lane/6_final.odb
-step "scan shift mvs_top" scripts/scan_shift.sh mvs_top $top/6_final.odb $lane/6_final.odb
-step "lane targets" scripts/check_lane_targets.sh $lane/6_final.odb $lane/3_2_place_iop.odb
+step "scan shift mvs_lane" scripts/scan_shift.sh mvs_lane $lane_final/6_final.odb
+step "scan shift mvs_top" scripts/scan_shift.sh mvs_top $top/6_final.odb $lane_final/6_final.odb
+step "lane targets" scripts/check_lane_targets.sh $lane_final/6_final.odb $lane/3_2_place_iop.odb
 step "lane utilization, final" lane_utilization
 step "top floorplan and channels" top_floorplan $top/6_final.odb
 step "top floorplan fails on crowded rows" crowded_top
-step "SLVT share mvs_lane" slvt_share $lane/6_final.odb
+step "SLVT share mvs_lane" slvt_share $lane_final/6_final.odb
 step "SLVT share mvs_top" slvt_share $top/6_final.odb
 step "IR drop of both levels" python3 scripts/ir_sum.py
 step "flat timing" scripts/flat_timing.sh
-step "kit update capacitance mvs_lane" kit_update $lane/6_final.odb constraints/mvs_lane.sdc
+step "kit update capacitance mvs_lane" kit_update $lane_final/6_final.odb constraints/mvs_lane.sdc
 step "kit update capacitance mvs_top" kit_update $top/6_final.odb constraints/mvs_top.sdc \
     build/mvs_top/lane/mvs_lane_slow.lib
 

@@ -7,8 +7,8 @@ design  = "designs/mvs_lane.json"
 
 [files]
 synth = "build/mvs_lane/results/asap7/mvs_lane/base/1_2_yosys.v"
-odb   = "build/mvs_lane/results/asap7/mvs_lane/base/6_final.odb"
-gds   = "build/mvs_lane/results/asap7/mvs_lane/base/6_final.gds"
+odb   = "build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.odb"
+gds   = "build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.gds"
 
 # Link budgets: each side of the boundary is registered and takes 40% of the
 # period, so the outside share is 60%.

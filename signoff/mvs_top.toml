@@ -39,7 +39,7 @@ model = ["tb/sram/fakeram7_256x34.sv"]
 [[macro]]
 name = "mvs_lane"
 lef  = "build/mvs_lane/views/mvs_lane.lef"
-gds  = "build/mvs_lane/results/asap7/mvs_lane/base/6_final.gds"
+gds  = "build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.gds"
 lib  = { slow = "build/mvs_lane/views/mvs_lane_slow.lib", fast = "build/mvs_lane/views/mvs_lane_fast.lib", typical = "build/mvs_lane/views/mvs_lane_typical.lib" }
 
 [[inserted]]

@@ -1,0 +1,270 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Timing repair on a routed database
+# -----------------------------------------------------------------------------
+
+# Run by eco/eco.sh in the ORFS environment of the level. ECO_START is the
+# routed database, after eco/swap.tcl when ECO_SWAP_LIST names that script's
+# list, and ECO_SPEF its parasitics with the kit's rules. The wires of every
+# net that the repair touched are taken off, and eco/route.tcl routes them.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set repo    [file normalize [file join [file dirname [info script]] ..]]
+set corners {SS TT FF}
+set reports $::env(REPORTS_DIR)
+set started [clock seconds]
+
+proc fail {message} {
+    puts "eco: FAIL, $message"
+    exit 1
+}
+
+proc step {message} {
+    puts [format "eco: %4d s  %s" [expr {[clock seconds] - $::started}] $message]
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+
+source $repo/eco/libraries.tcl
+read_db $::env(ECO_START)
+set block  [ord::get_db_block]
+set design [$block getName]
+
+source $kit/setRC.tcl
+source $repo/flow/common/clock_wire.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+
+# =============================================================================
+# Cells as they stand
+# =============================================================================
+
+# Master, place and pin-to-net map of every logic cell
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[is_physical_only_master [$inst getMaster]]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] $pins]
+    }
+    return $cells
+}
+
+# Terminals of every signal net
+proc net_terminals {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terminals {}
+        foreach iterm [$net getITerms] {
+            lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terminals [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $terminals]
+    }
+    return $nets
+}
+
+set before [snapshot]
+set before_nets [net_terminals]
+step "$design: [dict size $before] logic cells, [dict size $before_nets] signal nets"
+
+# Ban swaps of eco/swap.tcl, which wrote ECO_START
+set swapped {}
+if {[info exists ::env(ECO_SWAP_LIST)]} {
+    set stream [open $::env(ECO_SWAP_LIST)]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lassign [split $line \t] name banned twin
+        dict set swapped $name $banned
+    }
+    close $stream
+}
+
+# =============================================================================
+# Repair on extracted parasitics
+# =============================================================================
+
+# The SDC asks for mean clock arrivals, after which a later load is timed
+# wrongly until the SPEF is read again.
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+read_spef $::env(ECO_SPEF)
+
+# Fillers are placed again after the repair. Every other cell is locked, so
+# that only new and resized cells move in legalization.
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set locked [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+step "design repaired"
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -repair_tns 100 -verbose
+step "setup repaired"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+step "hold repaired"
+
+# Resized cells are unlocked. New cells come placed, never locked.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locked $name] && [dict get $locked $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[expr {[info exists ::env(DETAIL_PLACEMENT_ARGS)] ? $::env(DETAIL_PLACEMENT_ARGS) : ""}]
+foreach inst [$block getInsts] {
+    if {[dict exists $locked [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# The resizer leaves its new cells without VDD and VSS.
+global_connect
+
+# =============================================================================
+# Changes
+# =============================================================================
+
+set after [snapshot]
+set after_nets [net_terminals]
+set changes {}
+dict for {name entry} $before {
+    lassign $entry master x y pins
+    if {[dict exists $swapped $name]} {
+        lappend changes [list $name swapped [dict get $swapped $name] $master [list $x $y] [list $x $y]]
+    }
+    if {![dict exists $after $name]} {
+        lappend changes [list $name removed $master - [list $x $y] -]
+        continue
+    }
+    lassign [dict get $after $name] new_master new_x new_y new_pins
+    if {$new_master ne $master} {
+        set kind resized
+    } elseif {$new_x != $x || $new_y != $y} {
+        set kind moved
+    } elseif {$new_pins ne $pins && [lsort [dict values $new_pins]] eq [lsort [dict values $pins]]} {
+        # The same nets on other pins of the cell
+        set kind rewired
+    } else {
+        continue
+    }
+    lappend changes [list $name $kind $master $new_master [list $x $y] [list $new_x $new_y]]
+}
+dict for {name entry} $after {
+    if {![dict exists $before $name]} {
+        lassign $entry master x y
+        lappend changes [list $name added - $master - [list $x $y]]
+    }
+}
+set changes [lsort -index 0 $changes]
+
+# Nets to route again: every net whose terminals changed, and every net of a
+# cell that was resized, moved or rewired. A swapped twin keeps its wires.
+set touched {}
+dict for {name terminals} $after_nets {
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $terminals} {
+        dict set touched $name 1
+    }
+}
+foreach change $changes {
+    lassign $change name kind
+    if {$kind ni {resized moved rewired added}} {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+set counts [dict create swapped 0 resized 0 added 0 removed 0 moved 0 rewired 0]
+foreach change $changes {
+    dict incr counts [lindex $change 1]
+}
+step "changes: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }], [dict size $touched] nets to route again"
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+# Full list of changes
+set dbu [$block getDbUnitsPerMicron]
+set stream [open $reports/eco_changes.tsv w]
+puts $stream "instance\tkind\tmaster_before\tmaster_after\tplace_before_um\tplace_after_um"
+foreach change $changes {
+    lassign $change name kind master new_master place new_place
+    set places [lmap point [list $place $new_place] {
+        expr {$point eq "-" ? "-" : [join [lmap value $point {format %.3f [expr {double($value) / $dbu}]}] " "]}
+    }]
+    puts $stream [join [list $name $kind $master $new_master {*}$places] \t]
+}
+close $stream
+
+# Excerpt for runs/: counts, then the first instances of each kind
+set rows 12
+set stream [open $reports/eco_changes.txt w]
+puts $stream "# Generated by eco/eco.tcl, run by eco/eco.sh $design. The full list is eco_changes.tsv."
+puts $stream ""
+puts $stream [format "%-10s %8s" kind instances]
+dict for {kind count} $counts {
+    puts $stream [format "%-10s %8d" $kind $count]
+}
+puts $stream [format "%-10s %8d" nets [dict size $touched]]
+dict for {kind count} $counts {
+    if {$count == 0} {
+        continue
+    }
+    puts $stream ""
+    puts $stream "# $kind, [expr {min($count, $rows)}] of $count"
+    set shown 0
+    foreach change $changes {
+        lassign $change name change_kind master new_master
+        if {$change_kind ne $kind} {
+            continue
+        }
+        puts $stream [format "%-48s %-28s %s" $name $master $new_master]
+        if {[incr shown] == $rows} {
+            break
+        }
+    }
+}
+close $stream
+
+# =============================================================================
+# Global routes of the touched nets
+# =============================================================================
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+write_db $reports/eco_repaired.odb
+step "global routes of the touched nets, repaired database written for eco/route.tcl"
