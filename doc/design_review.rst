@@ -285,7 +285,7 @@ run 14, and their status is that of lane run 10 and top run 16
        no register can hold it a cycle ahead. The skid register keeps three
        gates (R39).
      - setup at SS at the top
-     - open: -125.6 ps at SS on the skid enable copies, whose inputs come from the logic column while their gates stand in the margins (top run 16, was -149.8 ps on the port gate's enable)
+     - open: -125.6 ps at SS on the skid enable copies (top run 16, was -149.8 ps on the port gate's enable); with the copies moved onto their data driver, -110.9 ps after repair at the tree stage of top run 17, which did not go on
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -307,7 +307,7 @@ run 14, and their status is that of lane run 10 and top run 16
        The bump grid covers the die to within half a pitch of each edge for
        both rails (before: VSS 65 um from the east edge).
      - ir at the top and the IR sum
-     - open: top run 16 cut its rails into pieces at the west windows, so its own run has no drop; see the record for the run with the grid script applied again
+     - open: VSS 2.05% and VDD 1.93% on top run 16 with the west-window grid mended (``runs/closure.rst``, Section 8); M7 at 5.4 um and M8 and M9 at 1.7 um are in the flow (top run 17), whose drop was not read since it was not routed
    * - R29
      - The router was stopped after 16 (lane) and 12 (top) passes with 61
        and 13 violations, in the lane's pin corner, at the top's north-west
@@ -316,22 +316,24 @@ run 14, and their status is that of lane run 10 and top run 16
      - Hot spots removed at their cause (R35, R37, the lane's link strip);
        the pass limit (40 and 30) only guards the run time.
      - routing and lvs at both levels
-     - lane passed, 0 violations and 0 shorts (lane run 10, was 61 and 16); top open, 12 violations and no short (top run 16, was 11 and 1)
+     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top open, 12 violations and no short (top run 16, was 11 and 1): the six M6 markers lay on the strap-end supply pins that ``pdn_west.tcl`` now removes, and stacked SRAMs are now 0.54 um apart for the six M4 markers, neither yet routed
    * - R30
      - Slew misses on 52 (lane) and 136 (top) pins: repair buffers from
        placement drive wires that global routing lengthened.
      - medium
      - Repair design and setup on global-route parasitics at both levels,
-       with 20% slew and load margins. A routed repair stage was tried and
-       dropped (``runs/closure.rst``, Section 4).
+       with 20% slew and load margins, then two rounds of repair on the
+       routed database with extracted parasitics (``eco/eco.sh`` with the
+       installed kit, ``make lane-repair``), which route only the touched
+       nets.
      - electrical at both levels
-     - open: lane 13 slew pins (was 52, lane run 10), top 20 (was 136, top run 16); the routed repair stage was dropped
+     - open: lane 10 slew pins after the routed repair, with hold and setup met and every other check of its whole run passing (lane run 10 repaired, ``runs/eco.rst``; was 52 in lane run 7); top 20 (was 136, top run 16), the routed repair not yet run at the top
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
      - Repair aims 30 ps (lane) and 40 ps (top) past zero at SS.
      - ``scripts/kit_update_timing.tcl``
-     - open: lane reached +15.8 ps and the update takes 21.5 ps (lane run 10)
+     - open: lane reached +15.8 ps and the update takes 21.5 ps (lane run 10); the kit-update ECO on lane run 10 then met setup at +10.7 ps with the updated kit (``runs/eco.rst``)
    * - R32
      - The routed pictures show neither macros nor cells.
      - low
@@ -387,7 +389,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - high
      - As R28: M7 is kept, M8 and M9 are doubled.
      - ir at the top and the IR sum
-     - open: top run 16 cut its rails into pieces at the west windows, so its own run has no drop; see the record for the run with the grid script applied again
+     - open: VSS 2.05% and VDD 1.93% on top run 16 with the west-window grid mended (``runs/closure.rst``, Section 8); M7 at 5.4 um and M8 and M9 at 1.7 um are in the flow (top run 17), whose drop was not read since it was not routed
    * - R39
      - One document-port gate cannot sit beside registers in three windows
        267 um apart.
@@ -397,4 +399,4 @@ run 14, and their status is that of lane run 10 and top run 16
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -125.6 ps at SS on the skid enable copies, whose inputs come from the logic column while their gates stand in the margins (top run 16, was -149.8 ps on the port gate's enable)
+     - open: -125.6 ps at SS on the skid enable copies (top run 16, was -149.8 ps on the port gate's enable); with the copies moved onto their data driver, -110.9 ps after repair at the tree stage of top run 17, which did not go on

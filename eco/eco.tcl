@@ -109,8 +109,29 @@ read_spef $::env(ECO_SPEF)
 # that only new and resized cells move in legalization.
 remove_fillers
 global_route -start_incremental
+
+# Drivers of slew misses stay free, since the resizer does not size a locked
+# cell (a third round on the lane changed nothing on 10 such pins).
+set free_drivers {}
+report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+set stream [open $reports/eco_slew_before.rpt]
+while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set free_drivers [[$iterm getInst] getName] 1
+        }
+    }
+}
+close $stream
+step "[dict size $free_drivers] drivers of slew misses left free"
+
 set locked {}
 foreach inst [$block getInsts] {
+    if {[dict exists $free_drivers [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         dict set locked [$inst getName] [[$inst getMaster] getName]
@@ -119,6 +140,70 @@ foreach inst [$block getInsts] {
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 step "design repaired"
+
+# The resizer finds no slew miss on the extracted nets, so each inverter or
+# buffer left free takes the strongest cell of its family and Vt, up to x12.
+set sized 0
+foreach name [dict keys $free_drivers] {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)x([0-9p]+)f?_ASAP7_75t_(\w+)$} $master -> family size vt]} continue
+    set best ""
+    set best_size [string map {p .} $size]
+    foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+            set other_name [$other getName]
+            if {![regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_${vt}\$" $other_name -> other_size]} continue
+            set other_size [string map {p .} $other_size]
+            if {$other_size <= $best_size || $other_size > 12} continue
+            set banned 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $other_name]} {
+                    set banned 1
+                }
+            }
+            if {$banned || [get_lib_cells -quiet */$other_name] eq ""} continue
+            set best $other
+            set best_size $other_size
+        }
+    }
+    if {$best ne "" && [$inst swapMaster $best]} {
+        incr sized
+    }
+}
+step "$sized drivers of slew misses sized up"
+
+# A load more than 25 um from such a driver is split off behind a buffer at
+# the far loads' centre, since a stronger driver alone left 380 ps of slew
+# on a 55 um net.
+set split 0
+foreach name [dict keys $free_drivers] {
+    set inst [$block findInst $name]
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        lassign [$output getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [$load getAvgXY] found x y
+            if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 25.0} {
+                lappend far "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {[llength $far] == 0} continue
+        set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+        set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -load_pins [get_pins $far] \
+            -location [list $x $y] -buffer_name "slew_split_[$net getId]"
+        incr split
+    }
+}
+step "$split nets of slew misses split"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -repair_tns 100 -verbose
 step "setup repaired"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

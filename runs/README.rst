@@ -44,6 +44,7 @@ lane run 10  sign-off        +15.8       0         -71.8      13        0       
 top run 15   clock tree      not read    not read  not read   -         -       not read   closure.rst
 top run 16   global route    -152.5      -4,271    not read   0         -       not read   closure.rst
 top run 16   sign-off        -125.6      -5,059    -277.2     0         12      not read   closure.rst
+top run 17   clock tree (3)  -110.9      -4,205    -121.2     -         -       not read   closure.rst
 ===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -52,6 +53,9 @@ iterations; the route was stopped there.
 (2) The router's own count after its latest optimization iteration (lane 46
 iterations, top 12), read while both routes were still running; neither
 finished.
+
+(3) Stopped in the clock-tree stage: detailed placement could not legalize
+the 8,403 hold buffers (DPL-0036). Hold is the worst path before repair.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

@@ -289,3 +289,87 @@ that the flow builds; the next top run builds the mended grid from the
 start. Own check: scan shift of top run 16 passed through all 18 chains (the
 top's 10 of 813, 512 and 327 flops, and the 8 lane chains of 2,325 and
 2,324 on their own ports) in 176 s.
+
+9 The lane's timing views carried no wire
+=========================================
+
+The lane's views are written by ``flow/mvs_lane/write_views.tcl``, one
+corner a session, from the routed database with extracted parasitics. The
+script ran ``extract_parasitics`` but never ``read_spef``, and the timer
+reads extracted parasitics only from a SPEF, so every arc of the views was
+timed with pin loads alone. Lane run 10's slow view put the registers 117 to
+196 ps below the clock pin, where the sign-off run of the same database
+reads about 340 ps at SS (``u_decode/operand[164]``: 0.411 ns with the port's
+drive and the late derate). Every top-level figure that rests on the lane's
+final views (top run 16's sign-off, Section 7) was read with these views.
+
+The script now writes the SPEF and reads it back, gives the cuts the via
+resistance of ``setRC.tcl`` as sign-off does (which changed nothing by
+itself), and writes beside each view the mean clock arrival of the lane's
+registers (``mvs_lane_CORNER.clock``). The top's tree aims at that mean,
+since the lane's port registers sit there, and no longer at the latest
+register.
+
+The following table gives lane run 10's views written again.
+
+=====================================  ===============  ===============
+Figure, ps                             Without wires    With wires
+=====================================  ===============  ===============
+Clock pin to registers, SS (min/max)   117 / 196        218 / 402
+Clock pin to registers, FF (min/max)   68 / 115         137 / 307
+Mean register arrival, SS / TT / FF    not written      306.9 / 240.7 / 202.3
+=====================================  ===============  ===============
+
+10 Top run 17
+=============
+
+Top run 17 took top run 16's synthesis and the corrected views of lane run
+10, with the skid enable copies moved onto their data driver after global
+placement, stacked SRAMs two rows apart, and the M7 to M9 straps at 5.4 um.
+Each lane's clock pin was measured on a trial feed from the port before the
+register tree was delayed (``FLW-0929``):
+
+.. code-block:: text
+
+   u_lane0: clock pin reached at 311 ps from clk, registers at 618 ps.
+   u_lane3: clock pin reached at 455 ps from clk, registers at 762 ps.
+   clk: registers at 643 ps, now 764 ps after 5 root buffers, blocks need 762 ps.
+
+The skid enable copies now sit within 19 um of their driver, but the setup
+miss on ``skid_enable_north_q`` stayed at -110.9 ps after repair: the path
+from ``doc_data[270]`` crosses about 250 um from the middle window to the
+logic column (205 ps before the first gate) and then seven gates, inside
+the port's 40% budget, and the copy's clock arrives 108 ps before the
+reference register's.
+
+Hold before repair was -121.2 ps at FF on ``g_link[1].up_word_q`` (2,257
+endpoints). The lanes were aligned with the top's registers at SS, but
+their feeds and trees are buffer chains, whose delay falls by about 45%
+from SS to FF, while the top's register tree starts with a 168 ps resistive
+wire behind ``wire15164`` that falls by 18%. At FF each lane's outputs then
+arrive about 150 ps before the top's link registers are clocked. The tree
+builder also left the gated subtrees 25 to 200 ps after the free registers
+(611 ps), against 12 ps in top run 16. Hold repair inserted 8,403 buffers,
+after which detailed placement could not legalize 613 cells (DPL-0036), and
+the run stopped at the clock-tree stage. Top run 16's tree stage had
+needed 4,032.
+
+A second tree stage from the same placement (top run 17b, four threads)
+repeated the trunk from the ``clk`` port at 70 um (``repair_clock_nets
+-max_wire_length 70``) before the hooks' measurements. The lanes' clock pins
+were then reached 127 ps sooner (184 to 326 ps), but the trunk alone took
+295 ps through ten repeaters to the tree roots, the gated subtrees lay 56 to
+278 ps after the free registers, and the tree builder's latency balancing
+had put 19 delay buffers ahead of the skid register's gate
+(``delaybuf_5_clk`` to ``delaybuf_23_clk``), whose registers were clocked
+at 1,150 ps against a reference of 634 ps (hold -503 ps at SS on
+``doc_data[8]``). The stage was stopped before repair and the change was
+not kept.
+
+The next top run needs a register tree whose delay scales with the corner as
+the lanes' feeds do: the trunk from the ``clk`` port repeated at about 70 um
+(``repair_clock_nets -max_wire_length``), the clock gates kept off the tree
+builder's macro tree (whose latency balancing inserts the delay chains), the
+gated subtrees balanced in both directions, and the lanes aimed so that SS and FF misalign by equal amounts
+if the scaling still differs. The drop of the new grid was not read, since
+sign-off extracts routed nets only.

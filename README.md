@@ -53,18 +53,28 @@ are in `runs/`.
 
 The design is **not signed off**.
 
-The lane is lane run 10 (`runs/closure.rst`): routed with no violation, and
-its whole `signoff run` said SIGNOFF FAIL with 23 checks passed, three of the
-five failures (routing, lvs, clocks) only because their pending rows from lane
-run 7 no longer had a failure under them. With the rows renewed, routing, lvs
-and clocks pass and slack and electrical say OPEN (the whole run was not
-repeated). The top is top run 16, from synthesis of the changed RTL with lane run 10's
-clock-tree-stage views: equiv and rtl now pass (R23, R24), setup, port skew
-of the document port, clock slew and slew improved, but hold at the links of
-the late east lanes, the grid at the west windows, the LEF of the lane and
-LVS at the lanes' pins fail (`runs/closure.rst`, Sections 6 to 8). Its whole
-`signoff run` said SIGNOFF FAIL with 17 checks passed, and its rows in
-`signoff/pending` were renewed from it.
+The lane is lane run 10 after three rounds of the routed repair
+(`make lane-repair`, `runs/eco.rst`). Its whole `signoff run
+signoff/mvs_lane.toml` passed 27 checks. Electrical stays OPEN on 2 slew
+pins at SS (380 ps against 320 ps) listed in `signoff/pending`, and record
+failed on figures that moved from lane run 10's entry in `runs/signoff.csv`:
+setup +16.9 ps at SS, hold met at every corner, router 0 violations, LVS,
+DRC, IR 0.47%, port skew and clock slew pass. A fourth round aimed at those
+two pins is in `runs/eco.rst`. Lane run 10 itself was built before a change
+to the clock-tree hook, so the committed flow does not rebuild it exactly,
+and a clean rebuild (lane run 12) stalled in the global-route repair for
+over two hours and was not finished.
+
+The top is top run 16, whose whole run said SIGNOFF FAIL with 17 checks
+passed (`runs/closure.rst`, Sections 6 to 8). Its lane figures were read
+with lane views that carried no wire: the view writer never read the
+extracted parasitics back, which put the lane's registers 150 to 200 ps
+nearer its clock pin than sign-off reads them. The views now carry the
+wires (Section 9). Top run 17, the first top with the corrected views, the
+skid enable copies beside their logic, stacked SRAMs apart and the denser
+M7 to M9 grid, stopped at the clock-tree stage: the lanes, aligned at SS,
+met the top's registers about 150 ps early at FF, and 8,403 hold buffers
+could not be legalized (Section 10).
 
 Closed since the first sign-off:
 
@@ -72,34 +82,30 @@ Closed since the first sign-off:
   26 um link strip, 0 violations and 0 shorts.
 * Port-register skew of the lane (R25): 39.4 ps against 45.45 ps, from
   balanced subtrees built in the clock-tree hooks.
-* The lane's setup: +15.8 ps at SS, against -171.4 ps.
+* The lane's setup and hold: +16.9 ps at SS and hold met at every corner
+  after the routed repair, against -171.4 ps and -48.2 ps in lane run 7.
 * The lanes' scan chains on top ports of their own, through one register at
   each end (R23, R36), and the document port's gate enables (R26, R39), in
-  the RTL with the bench, mutants and coverage unchanged; their effect on
-  equiv, rtl and timing waits for the routed top.
+  the RTL with the bench, mutants and coverage unchanged.
 * Own checks at their stage (R33), the planned size (R34), legible routed
   pictures (R32), the updated kit derived and tested (`make kit-update`).
 
-Open (`signoff/pending`, `runs/closure.rst`):
+Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Lane: hold -71.8 ps at FF on scan-in pins, which grew after routing since
-  hold is repaired only at the tree stage, and 13 slew pins (384.8 ps). A
-  repair stage on the routed database was tried and dropped: the router then
-  took in every net (`runs/closure.rst`, Section 4).
-* Lane: the kit update needs 21.5 ps of setup, against +15.8 ps reached.
-* Top: the rows of top run 16 in `signoff/pending`: grid and drop (the west
-  windows' strap-end pins, mended in the script and on a copy: VSS 2.05%),
-  the lane abstract of the clock-tree stage (LEF differences, 1,122 open nets
-  at the lanes' pins), hold -277.2 ps and port skew on the links of the east
-  lanes, clocked about 120 ps late, setup -125.6 ps on the skid enable
-  copies, 12 router violations (M6 pins at the strap ends, SRAM first read
-  pins), 20 slew pins.
-* `make signoff` has not been run end to end in one session: lane run 10
-  went on from its clock-tree database with a hook that was changed after
-  its tree was built, and top run 16 had two clock taps moved by hand before
-  its global route (`runs/closure.rst`).
-* The ECO of the kit update (`eco/`, `signoff/*_eco.toml`) is being written
-  and has not been signed off.
+* Lane: 2 slew pins after the routed repair.
+* Top: the clock tree. Its register tree scales less from SS to FF than the
+  lanes' buffered feeds, and the tree builder's latency balancing puts delay
+  chains ahead of the clock gates, so hold at the lanes' links cannot be met
+  at both corners with the present hooks. Setup on the skid enable copies
+  (-110.9 ps after repair at the tree stage of top run 17), the drop of the
+  new grid, and the routing of the SRAM gap are not yet read on a routed top.
+  The rows of top run 16 stay in `signoff/pending`.
+* Kit-update ECO (`eco/`, `signoff/*_eco.toml`): on the lane it leaves no
+  banned instance and meets setup and hold, but fails `[frozen]` logic on
+  its Vt swaps (the derived kit has no Liberty for the banned cells of the
+  start netlist) and slew; the top's ECO waits for a closed top.
+* `make signoff` has not been run end to end in one session, and the
+  hand-off views have not been rebuilt.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
