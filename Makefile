@@ -44,18 +44,23 @@ top-synth:
 top-place:
 	scripts/flow_stage.sh mvs_top place
 
-# The routed lane takes two rounds of repair on its extracted parasitics (hold,
-# slew, setup), the second with a 5 ps hold margin, and the views are written
-# from the repaired database.
+# The routed lane takes four rounds of repair on its extracted parasitics
+# (hold, slew, setup), the later ones with a 5 ps hold margin, and the views
+# are written from the last.
 lane-gds:
 	scripts/flow_stage.sh mvs_lane finish
 	$(MAKE) lane-repair
 	flow/mvs_lane/write_views.sh $(LANE_REPAIR)/6_final.odb
 
 lane-repair:
-	ECO_KIT=installed eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_first
-	ECO_KIT=installed ECO_HOLD_MARGIN=5 eco/eco.sh mvs_lane \
-	    build/mvs_lane/repair_first/results/asap7/mvs_lane/eco/6_final.odb build/mvs_lane/repair
+	ECO_KIT=installed eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_1
+	for round in 2 3 4; do \
+	    ECO_KIT=installed ECO_HOLD_MARGIN=5 eco/eco.sh mvs_lane \
+	        build/mvs_lane/repair_$$((round - 1))/results/asap7/mvs_lane/eco/6_final.odb \
+	        build/mvs_lane/repair_$$round || exit 1; \
+	done
+	rm -rf build/mvs_lane/repair
+	cp -r build/mvs_lane/repair_4 build/mvs_lane/repair
 
 top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish

@@ -142,7 +142,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 step "design repaired"
 
 # The resizer finds no slew miss on the extracted nets, so each inverter or
-# buffer left free takes the strongest cell of its family and Vt, up to x12.
+# buffer left free takes the strongest cell of its family and Vt, up to x16.
 set sized 0
 foreach name [dict keys $free_drivers] {
     set inst   [$block findInst $name]
@@ -155,7 +155,7 @@ foreach name [dict keys $free_drivers] {
             set other_name [$other getName]
             if {![regexp "^${family}x(\[0-9p\]+)f?_ASAP7_75t_${vt}\$" $other_name -> other_size]} continue
             set other_size [string map {p .} $other_size]
-            if {$other_size <= $best_size || $other_size > 12} continue
+            if {$other_size <= $best_size || $other_size > 16} continue
             set banned 0
             foreach pattern $::env(DONT_USE_CELLS) {
                 if {[string match $pattern $other_name]} {
@@ -182,6 +182,7 @@ foreach name [dict keys $free_drivers] {
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set net [$output getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
         lassign [$output getAvgXY] found driver_x driver_y
         set far {}
         set sum_x 0

@@ -172,25 +172,70 @@ run 10. The repair's are the sum of both rounds' own counts.
 - ``eco/eco.sh mvs_top`` was only run to its input checks (missing lane
   views, unknown kit, unknown level), which fail as intended.
 
-7 Third round and the frozen flow
-=================================
+7 Further rounds and the frozen flow
+====================================
 
-A third round of the routed repair (``ECO_HOLD_MARGIN=5`` on the second
-round's database) changed nothing: its own timing read the same 10 slew
-pins, yet ``repair_design`` neither resized nor buffered a cell, so the
-stage ended without a route.
+A third round (``ECO_HOLD_MARGIN=5`` on the second round's database) first
+changed nothing: its own timing read the same 10 slew pins, yet
+``repair_design`` neither resized nor buffered a cell, also with the drivers
+of the misses left unlocked.
 
 .. code-block:: text
 
    eco: before 10 slew and 0 capacitance violations
    eco:   90 s  changes: 0 swapped, 0 resized, 0 added, 0 removed, 0 moved, 0 rewired, 0 nets to route again
 
-The drivers of these nets (``u_link/_3351_``, an INVx3 driving 110 um to
-three loads, and ``wire7601``) are among the cells that the repair keeps
-locked around detailed placement, which also keeps the resizer from sizing
-them. A repair that unlocks the drivers of slew misses is the next change.
+``eco/eco.tcl`` therefore reads sign-off-like slew misses from its own
+extracted timing, leaves their drivers unlocked, sizes each inverter or
+buffer among them to the strongest cell of its family and Vt (up to x16,
+dont-use cells excepted), and splits loads more than 25 um from such a
+driver behind a BUFx6f at their centre (data nets only). The third round
+then resized 6 drivers and the fourth split one net, each routing 12 and 2
+nets again in 28 and 26 minutes with no router violation.
 
-The two rounds are now the frozen flow's last stage (``make lane-repair``,
-run by ``make lane-gds``): the lane's sign-off configuration, its views for
-the top and the kit-update ECO all start from
-``build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.odb``.
+The following table gives sign-off's figures after each round, worst over
+both modes.
+
+===========================  ==========  ==========  ==========
+Figure                       Round 2     Round 3     Round 4
+===========================  ==========  ==========  ==========
+Setup SS (ps)                +17.9       +17.6       +17.9
+Hold FF (ps)                 +2.5        +2.5        +3.0
+Slew pins over, SS           10          2           0
+Slew pins over, FF           7           5           3
+Worst slew (ps)              590.8       379.9       321.3 (FF)
+===========================  ==========  ==========  ==========
+
+The three pins left after round 4 are clock-buffer inputs at FF
+(``clkbuf_leaf_36_clk_regs/A`` at 321.3 ps), on tree nets whose BUFx12
+driver was then the largest size the repair gave. A fifth round, allowed
+x16 for such drivers, changed nothing: the repair's own timing reads these
+pins about 1.5 ps faster than sign-off and found no slew miss, so no driver
+was left free. It was stopped before its route.
+
+The rounds are now the frozen flow's last stage (``make lane-repair``, run
+by ``make lane-gds``): the lane's sign-off configuration, its views for the
+top and the kit-update ECO all start from
+``build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.odb``. The
+Makefile runs four rounds with the present ``eco/eco.tcl``. The rounds of
+this record ran by hand on lane run 10 while the script changed (sizing and
+splitting came in at round 3), so ``make lane-repair`` has not yet been run
+as such.
+
+8 Whole sign-off of the repaired lane
+=====================================
+
+Round 4's database was copied to the frozen flow's place and given the
+whole ``signoff run signoff/mvs_lane.toml -j 4 --record``, which wrote the
+new figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   figures: cell_area_um2=4893.9 wire_length_um=3.8661e+05 power_mw=47.575 setup_slack_ns=0.017908 hold_slack_ns=0.002977
+   SIGNOFF OPEN mvs_lane (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them routing (0 violations), DRC, LVS,
+equiv, rtl, gatesim, IR (VDD 0.487%, VSS 0.435% against 0.5%), clocks (port
+skew 40.8 ps, clock slew 41.4 ps) and slack. The open item is the row in
+``signoff/pending``.

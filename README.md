@@ -40,27 +40,26 @@ are in `runs/`.
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
 | Top global route | no overflow | 0 | top runs 10 to 14 |
-| Setup at SS, 909 ps | no negative slack | lane +15.8 ps; top -125.6 ps (192 endpoints, the skid enable copies) | signoff, lane run 10, top run 16 |
-| Hold | no negative slack at any corner | lane -71.8 ps at FF (428 endpoints, scan-in pins), top -277.2 ps at SS (links from the late `u_lane2`) | as above |
-| Port-register skew | at most 45.45 ps | lane 39.4 ps; top 174.9 ps on 6 of 665 (link registers of `u_lane2`; top run 14: 104.2 ps on 196) | signoff clocks, lane run 10, top run 16 |
-| Router violations | none | lane 0, top 12 and no short | lane run 10, top run 16 |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.47%; top VSS 2.05%, VDD 1.93% on top run 16 with its grid mended by the committed script (its own run has the rails in pieces); sum 2.52% | signoff ir, lane run 10, top run 16 (`runs/closure.rst`, Section 8) |
+| Setup at SS, 909 ps | no negative slack | lane +17.9 ps; top -125.6 ps (192 endpoints, the skid enable copies) | signoff, lane run 10 after the routed repair, top run 16 |
+| Hold | no negative slack at any corner | lane +3.0 ps at FF (was -71.8 ps before the routed repair), top -277.2 ps at SS (links from `u_lane2`, read with lane views that had no wire) | as above |
+| Port-register skew | at most 45.45 ps | lane 40.8 ps; top 174.9 ps on 6 of 665 (link registers of `u_lane2`; top run 14: 104.2 ps on 196) | signoff clocks, lane run 10 after the routed repair, top run 16 |
+| Router violations | none | lane 0 (also after the routed repair), top 12 and no short | lane run 10, top run 16 |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD, after the routed repair; 0.47% before); top VSS 2.05%, VDD 1.93% on top run 16 with its grid mended by the committed script (its own run has the rails in pieces); sum 2.52% | signoff ir, lane run 10, top run 16 (`runs/closure.rst`, Section 8) |
 | Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +15.8 ps and the update takes 21.5 ps (WNS -5.7 ps after it); top run 14 needs 37.9 ps | `scripts/kit_update_timing.tcl`, lane run 10, top run 14 |
-| Banned cells before the ECO | none after the ECO | lane 76 (SLVT BUFx2 and INVx1 from repair), top 0 | `scripts/banned_cells.tcl`, lane run 10, top run 14 |
-| Power, workload at TT | | lane 47.20 mW (lane run 10), top 264.7 mW with four lanes (top run 14) | signoff power |
+| Banned cells | none after the ECO | lane 76 before the ECO (SLVT BUFx2 and INVx1 from repair), 0 after the kit-update ECO on lane run 10; top 0 (top run 14) | `scripts/banned_cells.tcl`, `runs/eco.rst` |
+| Power, workload at TT | | lane 47.58 mW (lane run 10 after the routed repair), top 264.7 mW with four lanes (top run 14) | signoff power |
 
 ## State
 
 The design is **not signed off**.
 
-The lane is lane run 10 after three rounds of the routed repair
+The lane is lane run 10 after four rounds of the routed repair
 (`make lane-repair`, `runs/eco.rst`). Its whole `signoff run
-signoff/mvs_lane.toml` passed 27 checks. Electrical stays OPEN on 2 slew
-pins at SS (380 ps against 320 ps) listed in `signoff/pending`, and record
-failed on figures that moved from lane run 10's entry in `runs/signoff.csv`:
-setup +16.9 ps at SS, hold met at every corner, router 0 violations, LVS,
-DRC, IR 0.47%, port skew and clock slew pass. A fourth round aimed at those
-two pins is in `runs/eco.rst`. Lane run 10 itself was built before a change
+signoff/mvs_lane.toml --record` said SIGNOFF OPEN with 27 checks passed
+and electrical OPEN on its pending row: three clock-buffer inputs at FF read
+321.3 ps against 320 ps. Setup is +17.9 ps at SS and hold +3.0 ps at FF,
+with router, DRC and LVS clean, IR 0.49%, port skew 40.8 ps and clock slew
+41.4 ps. Lane run 10 itself was built before a change
 to the clock-tree hook, so the committed flow does not rebuild it exactly,
 and a clean rebuild (lane run 12) stalled in the global-route repair for
 over two hours and was not finished.
@@ -92,7 +91,8 @@ Closed since the first sign-off:
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Lane: 2 slew pins after the routed repair.
+* Lane: 3 clock pins at FF 1.3 ps over the slew limit after the routed
+  repair, which its own timing reads under the limit.
 * Top: the clock tree. Its register tree scales less from SS to FF than the
   lanes' buffered feeds, and the tree builder's latency balancing puts delay
   chains ahead of the clock gates, so hold at the lanes' links cannot be met
