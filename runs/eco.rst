@@ -239,3 +239,32 @@ Every other check passed, among them routing (0 violations), DRC, LVS,
 equiv, rtl, gatesim, IR (VDD 0.487%, VSS 0.435% against 0.5%), clocks (port
 skew 40.8 ps, clock slew 41.4 ps) and slack. The open item is the row in
 ``signoff/pending``.
+
+9 Kit-update ECO on the repaired lane
+=====================================
+
+The kit-update ECO ran once more on the repaired lane of round 3, with the
+sizing and splitting of Section 7 (before clock nets were excluded from
+the split). It swapped 82 banned instances to their LVT twins, resized 26,
+added 506 cells and routed 869 nets again with no router violation, in 36
+minutes, and left no banned instance (``banned_cells.tcl``: 0 among 77,778
+cells).
+
+.. code-block:: text
+
+   signoff run signoff/mvs_lane_eco.toml -D start=.../lane_repair3/.../6_final.odb -D eco=build/eco_dev/lane_eco3 \
+       --only lock,design,slack,electrical,frozen,clocks,routing
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       10 of 10 items passed
+   FAIL  frozen       4 of 6 items passed
+           fail logic: 513 changes: dn_data_q[9] (its cell or an input differs), ... place3895 (removed) ...
+           fail clock_tree: 18 changes: clkbuf_leaf_36_clk_regs (... is BUFx12_ASAP7_75t_L on slew_split_994010159.Y ...)
+
+With the updated kit the ECO's own timing read setup +11.5 ps at SS and hold
++8.8 ps at FF. The clock-tree failure is the split of a clock net, which
+``eco/eco.tcl`` now skips. The logic failure is the one of Section 4 (the
+banned cells of the start netlist have no Liberty in the derived kit) and
+stays open. Bench, equiv, rtl, DRC, LVS, IR and the other checks were not
+run on this result, and the kit ECO has not yet run on round 4's database.

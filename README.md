@@ -100,10 +100,12 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   (-110.9 ps after repair at the tree stage of top run 17), the drop of the
   new grid, and the routing of the SRAM gap are not yet read on a routed top.
   The rows of top run 16 stay in `signoff/pending`.
-* Kit-update ECO (`eco/`, `signoff/*_eco.toml`): on the lane it leaves no
-  banned instance and meets setup and hold, but fails `[frozen]` logic on
-  its Vt swaps (the derived kit has no Liberty for the banned cells of the
-  start netlist) and slew; the top's ECO waits for a closed top.
+* Kit-update ECO (`eco/`, `signoff/*_eco.toml`): on the repaired lane it
+  leaves no banned instance and passes slack, electrical, clocks and routing
+  with the updated kit, but fails `[frozen]` logic on its Vt swaps (the
+  derived kit has no Liberty for the banned cells of the start netlist) and
+  clock_tree on a split clock net, which the script now avoids
+  (`runs/eco.rst`, Section 9). The top's ECO waits for a closed top.
 * `make signoff` has not been run end to end in one session, and the
   hand-off views have not been rebuilt.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
