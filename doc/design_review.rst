@@ -327,7 +327,7 @@ run 14, and their status is that of lane run 10 and top run 16
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - open: lane 10 slew pins after the routed repair, with hold and setup met and every other check of its whole run passing (lane run 10 repaired, ``runs/eco.rst``; was 52 in lane run 7); top 20 (was 136, top run 16), the routed repair not yet run at the top
+     - open: lane 3 clock pins at FF 1.3 ps over the limit after four rounds of the routed repair, with every other check of its whole run passing (lane run 10 repaired, ``runs/eco.rst``; was 52 in lane run 7); top 20 (was 136, top run 16), the routed repair not yet run at the top
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium

@@ -45,6 +45,7 @@ top run 15   clock tree      not read    not read  not read   -         -       
 top run 16   global route    -152.5      -4,271    not read   0         -       not read   closure.rst
 top run 16   sign-off        -125.6      -5,059    -277.2     0         12      not read   closure.rst
 top run 17   clock tree (3)  -110.9      -4,205    -121.2     -         -       not read   closure.rst
+lane run 10  routed repair   +17.9       0         +3.0       -         0       4,894 um2  eco.rst
 ===========  ==============  ==========  ========  =========  ========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
