@@ -373,3 +373,25 @@ builder's macro tree (whose latency balancing inserts the delay chains), the
 gated subtrees balanced in both directions, and the lanes aimed so that SS and FF misalign by equal amounts
 if the scaling still differs. The drop of the new grid was not read, since
 sign-off extracts routed nets only.
+
+11 Lane run 12: the committed flow from a clean start
+=====================================================
+
+Lane run 12 rebuilt the lane from synthesis with the committed files
+(``scripts/flow_stage.sh mvs_lane finish``, eight threads), to show that
+the flow gives what lane run 10 gave. Synthesis was identical (the same
+netlist byte for byte, 32,474 cells). The tree stage inserted 2,311 hold
+buffers (lane run 10: 2,619). Global routing ended its first pass with 26
+overflowed edges (M3 9, M5 16, M6 1; lane run 10: 13), and the stage's
+repair then ran single-threaded for 86 minutes, after which the incremental
+route stopped:
+
+.. code-block:: text
+
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 12%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The run differs from lane run 10 in its clock tree, which the committed hook
+builds with tap buffers (Section 5). The overflow was not traced further,
+and the lane in sign-off stays lane run 10 with its routed repair
+(``runs/eco.rst``).

@@ -61,8 +61,10 @@ and electrical OPEN on its pending row: three clock-buffer inputs at FF read
 with router, DRC and LVS clean, IR 0.49%, port skew 40.8 ps and clock slew
 41.4 ps. Lane run 10 itself was built before a change
 to the clock-tree hook, so the committed flow does not rebuild it exactly,
-and a clean rebuild (lane run 12) stalled in the global-route repair for
-over two hours and was not finished.
+and a clean rebuild from the committed files (lane run 12) stopped in its
+global route with GRT-0232 (congestion too high) after 86 minutes of the
+stage's repair, whose incremental routes it could not fit (`runs/closure.rst`,
+Section 11).
 
 The top is top run 16, whose whole run said SIGNOFF FAIL with 17 checks
 passed (`runs/closure.rst`, Sections 6 to 8). Its lane figures were read
