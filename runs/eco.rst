@@ -268,3 +268,18 @@ With the updated kit the ECO's own timing read setup +11.5 ps at SS and hold
 banned cells of the start netlist have no Liberty in the derived kit) and
 stays open. Bench, equiv, rtl, DRC, LVS, IR and the other checks were not
 run on this result, and the kit ECO has not yet run on round 4's database.
+
+The logic failure was then traced: with the banned cells' own views
+readable, the same check passes. ``scripts/kit_update.py`` now also writes
+``lib/withdrawn``, the banned cells alone under library names of their own,
+which both ECO configurations read as ``extra_lib`` so that the closed
+database's netlist can be compared. Run again on the same result:
+
+.. code-block:: text
+
+   signoff run signoff/mvs_lane_eco.toml -D start=... -D eco=build/eco_dev/lane_eco3 --only lock,design,frozen
+   FAIL  frozen       5 of 6 items passed
+           fail clock_tree: 18 changes: clkbuf_leaf_36_clk_regs (... on slew_split_994010159.Y ...)
+
+Only the split clock net is left, which the present script no longer makes;
+a kit ECO on round 4's database with it was not run.

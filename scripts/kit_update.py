@@ -176,6 +176,38 @@ def derive_liberty(kit, target, banned, manifest):
                 manifest.append((derived, source, f"{len(names)} banned cells removed"))
 
 
+def withdraw_liberty(kit, target, banned, manifest):
+    """The banned cells alone, under a library name of their own.
+
+    Netlists written before the update still hold banned cells, and a tool
+    that compares such a netlist with its ECO needs their functions. These
+    views are for reading only; no flow or timing view of the kit lists them.
+    """
+    directory = target / "lib/withdrawn"
+    directory.mkdir(parents=True)
+    for family, vts in FAMILIES.items():
+        names = sorted(cell for cell, entry in banned.items() if entry[0] == family)
+        if "SLVT" not in vts or not names:
+            continue
+        for corner in CORNERS:
+            source = liberty_path(kit, family, "SLVT", corner)
+            text = read_text(source)
+            spans = cell_spans(text)
+            first = min(start for start, end in spans.values())
+            last = max(end for start, end in spans.values())
+            cells = "".join(text[spans[name][0]:spans[name][1]] for name in names)
+            text, count = re.subn(r"^(\s*library\s*\(\s*)", r"\1withdrawn_", text[:first], count=1,
+                                  flags=re.MULTILINE)
+            if count != 1:
+                raise Miss(f"{source.name} has no library statement")
+            name = source.name.replace("asap7sc7p5t_", "asap7sc7p5t_withdrawn_", 1)
+            if name.endswith(".gz"):
+                name = name[:-3]
+            withdrawn = directory / name
+            write_text(withdrawn, text + cells + read_text(source)[last:])
+            manifest.append((withdrawn, source, f"{len(names)} banned cells, for reading old netlists"))
+
+
 def scaled_text(value, like):
     """An exact product in the notation of the kit's value."""
     if value == 0:
@@ -274,6 +306,7 @@ def main():
     manifest = []
     try:
         derive_liberty(kit, staging, banned, manifest)
+        withdraw_liberty(kit, staging, banned, manifest)
         derive_layer_rc(kit, staging, manifest)
         derive_rules(kit, staging, manifest)
         write_ban_list(staging, banned, manifest)

@@ -19,19 +19,25 @@ gds   = "$eco/results/asap7/mvs_top/eco/6_final.gds"
 
 # Updated kit (scripts/kit_update.py): no banned SLVT cell in the Liberty,
 # M1 to M5 capacitance x1.12 in the extraction rules
+# The withdrawn views hold the banned cells alone, so that the closed
+# database's netlist, which still has them, can be read and compared. No
+# ECO result may use them (eco/check_swap.sh and scripts/banned_cells.tcl).
 [[corner]]
 name = "SS"
 lib  = ["build/kit_update/derived/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*"]
+extra_lib = ["build/kit_update/derived/lib/withdrawn/asap7sc7p5t_withdrawn_*_SS_nldm_*.lib"]
 rcx  = "build/kit_update/derived/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
 lib  = ["build/kit_update/derived/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*"]
+extra_lib = ["build/kit_update/derived/lib/withdrawn/asap7sc7p5t_withdrawn_*_TT_nldm_*.lib"]
 rcx  = "build/kit_update/derived/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
 lib  = ["build/kit_update/derived/lib/NLDM/asap7sc7p5t_*_FF_nldm_*.lib*"]
+extra_lib = ["build/kit_update/derived/lib/withdrawn/asap7sc7p5t_withdrawn_*_FF_nldm_*.lib"]
 rcx  = "build/kit_update/derived/rcx_patterns.rules"
 
 # The ECO starts from the closed database. M8 and M9 and the cuts from M7 up

@@ -104,10 +104,11 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   The rows of top run 16 stay in `signoff/pending`.
 * Kit-update ECO (`eco/`, `signoff/*_eco.toml`): on the repaired lane it
   leaves no banned instance and passes slack, electrical, clocks and routing
-  with the updated kit, but fails `[frozen]` logic on its Vt swaps (the
-  derived kit has no Liberty for the banned cells of the start netlist) and
-  clock_tree on a split clock net, which the script now avoids
-  (`runs/eco.rst`, Section 9). The top's ECO waits for a closed top.
+  with the updated kit, and `[frozen]` passes but for clock_tree, on a
+  clock net that the repair split and now leaves alone; the banned cells'
+  own views (`lib/withdrawn` of the derived kit) let the start netlist be
+  compared (`runs/eco.rst`, Section 9). The ECO was not yet run again on
+  the final repaired lane. The top's ECO waits for a closed top.
 * `make signoff` has not been run end to end in one session, and the
   hand-off views have not been rebuilt.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
