@@ -11,7 +11,7 @@ LANE_RESULTS = build/mvs_lane/results/asap7/mvs_lane/base
 LANE_REPAIR  = build/mvs_lane/repair/results/asap7/mvs_lane/eco
 TOP_RESULTS  = build/mvs_top/results/asap7/mvs_top/base
 
-.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds lane-repair top-gds handoff \
+.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds lane-repair top-gds handoff handoff-frozen \
         early check-floorplan mutants signoff clean pictures kit-update eco-lane eco-top
 
 # =============================================================================
@@ -65,8 +65,11 @@ lane-repair:
 top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish
 
-handoff: top-gds
+handoff:
 	scripts/handoff.sh
+
+handoff-frozen:
+	scripts/handoff.sh frozen
 
 # =============================================================================
 # Kit update
@@ -105,4 +108,4 @@ signoff:
 	scripts/signoff.sh
 
 clean:
-	rm -rf build/mvs_lane build/mvs_top build/signoff
+	rm -rf build/mvs_lane build/mvs_top build/signoff build/handoff

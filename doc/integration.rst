@@ -19,11 +19,15 @@ neighbouring block enters at the north edge and leaves at the south edge, and
 the scan ports lie on the south edge. The top routes on M1 to M7 and the lanes
 on M1 to M6. M8 and M9 carry power only.
 
-The figures below come from lane run 7 and top run 14, the current routed
-databases of the two levels. Neither level is signed off. The ports, beats and
-registers are specified in "Bangkok-MVS Interface".
+The ports, beats and registers are specified in "Bangkok-MVS Interface". The
+figures below come from the latest routed database of each level: lane run 10
+after its routed repair (the frozen lane) and top run 16. Neither level is
+signed off. Top run 16 was routed with the lane's abstract from its
+clock-tree stage, not with the final one, so it is no database for hand-off
+(Section 8). The kit-update ECO has run on the lane as a trial only and has
+not run on the top (Section 9).
 
-The lanes are placed as follows in top run 14, so that their link pins face
+The lanes are placed as follows in top run 16, so that their link pins face
 the centre of the spine.
 
 ============  ==========  ===========  ===================
@@ -43,23 +47,25 @@ Instance      Position    Orientation  Origin (um)
 
 The three clocks are asynchronous to one another, and no phase or frequency
 relation between them is needed. They are listed below with the mean arrival
-at the port registers of top run 14, from which every port budget of
-Section 4 is counted.
+at the port registers in the sign-off run of top run 16, from which every port
+budget of Section 4 is counted.
 
 ==============  =========  ============  ==========================  ====================
 Clock pin       Period     Shift period  Mean arrival SS / TT / FF   Pin
 ==============  =========  ============  ==========================  ====================
-``clk``         909 ps     10 ns         618 / 480 / 405 ps          west, middle window
-``pt_clk``      1,000 ps   10 ns         273 / 208 / 172 ps          north
-``ring_clk``    10 ns      10 ns         301 / 241 / 206 ps          west, north window
+``clk``         909 ps     10 ns         529 / 402 / 331 ps          west, middle window
+``pt_clk``      1,000 ps   10 ns         279 / 216 / 181 ps          north
+``ring_clk``    10 ns      10 ns         244 / 187 / 156 ps          west, north window
 ==============  =========  ============  ==========================  ====================
 
 The constraints allow 27 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the chip's jitter. The chip's tree must bring each
 clock to the block's pin early by the mean arrival above, or the difference
-comes out of the external budgets. In top run 14 the ``clk`` port registers
-lie up to 104.2 ps from their mean at SS, against the limit of 45.45 ps, and
-the ``pt_clk`` port registers within 11.9 ps.
+comes out of the external budgets. In top run 16 the ``pt_clk`` and
+``ring_clk`` port registers lie within 14.8 and 4.2 ps of their mean at SS.
+The ``clk`` port registers lie within 174.9 ps at SS, against the limit of
+45.45 ps, and every register over the limit is a link register of the late
+``u_lane2``.
 
 2.2 Resets
 ----------
@@ -87,7 +93,7 @@ Section 6.
 After a core reset the host loads the query and sends its setup again. After a
 reset of either domain the ring side sends the settings to the core again, and
 no query starts until this is done, about 180 ns after the later of the two
-domains leaves reset (plan figure, "Bangkok-MVS Specification", Section 8.3).
+domains leaves reset ("Bangkok-MVS Specification", Section 8.3).
 
 3 Power grid and bumps
 ======================
@@ -96,9 +102,9 @@ domains leaves reset (plan figure, "Bangkok-MVS Specification", Section 8.3).
 ------------------
 
 The supply nets are ``VDD`` and ``VSS``. The lanes have M1 and M2 rails and M5
-and M6 straps, with their supply pins on M6. The top adds rails and straps in
-the spine and a mesh on M7, M8 and M9 over the whole die, which is joined to
-the M6 pins of the lanes.
+and M6 straps, with their supply pins on M6 (24 straps a rail at a 5.4 um
+pitch). The top adds rails and straps in the spine and a mesh on M7, M8 and M9
+over the whole die, which is joined to the M6 pins of the lanes.
 
 The grid is designed for supply fed along the M9 straps by bumps on a 50 um
 pitch. This is an assumption of the package. It must place the bumps of each
@@ -107,12 +113,10 @@ half a pitch of each edge for both rails, and connect each bump to the straps
 under its pad. A package with feeds at a wider spacing, or that leaves an edge
 further from its nearest bump, needs a new IR analysis.
 
-The IR figures of top run 14 used the feed points written then by
-``scripts/power_sources.tcl``, one 50 um grid for each rail offset by half a
-pitch, each bump over a 16 um pad. On that grid the ``VSS`` bumps stop 50 um
-from the west and south edges, 28 um from the north edge and 67 um from the
-east edge, and the ``VDD`` bumps 42 um from the east edge, so those figures do
-not yet rest on the assumption above.
+The drop analysis takes the feed points that ``scripts/power_sources.tcl``
+writes from the top database: 54 bumps a rail in six rows 50 um apart, the two
+rails offset by half a pitch, each bump a 16 um pad over three or four M9
+straps (177 points a rail), and every edge within 20.9 um of a bump.
 
 3.2 IR-drop share
 -----------------
@@ -121,29 +125,31 @@ The static IR-drop limit is 2.5% per rail in all, and the drops of the two
 levels add along the path from bump to cell. The limit is shared between the
 levels as given below, with the drops measured at 0.70 V (TT).
 
-=========  =================================  ==========  ==================  ==================
-Level      Path                               Share       VDD                 VSS
-=========  =================================  ==========  ==================  ==================
-top        bumps to the top's cells and the   2.0%,       3.55%, 24.9 mV      4.10%, 28.7 mV
-           lanes' M6 pins                     14.0 mV     (top run 14)        (top run 14)
-lane       M6 pins to the lane's cells        0.5%,       0.41%, 2.9 mV       0.49%, 3.4 mV
-                                              3.5 mV      (lane run 7)        (lane run 7)
-sum                                           2.5%,       3.97%               4.59%
-                                              17.5 mV
-=========  =================================  ==========  ==================  ==================
+=========  ===============================  =============  ======================  ======================
+Level      Path                             Share          VDD                     VSS
+=========  ===============================  =============  ======================  ======================
+top        bumps to the top's cells and     2.0%, 14 mV    1.93%, 13.5 mV          2.05%, 14.4 mV
+           the lanes' M6 pins                              (top run 16, mended)    (top run 16, mended)
+lane       M6 pins to the lane's cells      0.5%, 3.5 mV   0.49%, 3.41 mV          0.44%, 3.05 mV
+                                                           (lane run 10, repair)   (lane run 10, repair)
+sum                                         2.5%, 17.5 mV  2.42%                   2.49%
+=========  ===============================  =============  ======================  ======================
 
 All these figures are estimates, because the SRAM views are typical only. The
 top's also rest on the lane abstract, since each lane draws the power of its
-own run (47.04 mW, lane run 7) through its M6 pins. The worst drop of the top
-lies inside ``u_lane3`` at (393.3, 69.3) um. The top misses its share on both
-rails, and the sum misses 2.5% ("Bangkok-MVS Specification", Section 10.3).
+own sign-off run through its M6 pins. Top run 16's own sign-off gave no drop,
+because five pieces of each rail were cut off in the west windows. The figures
+above were read on a copy of its final database with the west-window grid
+script applied again, which is not the database that the flow builds. On that
+copy the top misses its VSS share by 0.05 points, with the worst drop inside
+``u_lane2`` at (393.3, 209.2) um, and the sum is within 2.5% on both rails.
 
 3.3 SRAM power
 --------------
 
 The sign-off power and IR runs add the specification's figure to each SRAM
 instance, set as ``macro_mw`` in each level's limits. The figures used are
-listed below (plan figures).
+listed below.
 
 ====================  =====  ==============  ==========  ==========
 Macro                 Level  Instances       Each        In all
@@ -154,10 +160,11 @@ fakeram_256x128       top    4               2.6 mW      10.4 mW
 fakeram7_256x34       top    2               1.2 mW      2.4 mW
 ====================  =====  ==============  ==========  ==========
 
-The power of the workload at TT was 47.04 mW for a lane (lane run 7), 29.5 mW
-of it in its six SRAMs, and 264.7 mW for the top with four lanes (top run 14),
-247.9 mW of it in the lanes and SRAMs. Both are estimates, since the SRAM views
-are typical only, and the top's rests on the lanes' own runs.
+The power of the workload at TT was 47.57 mW for a lane (lane run 10 after
+the repair), 29.54 mW of it in its six SRAMs, and 267.0 mW for the top with
+four lanes (top run 16), 248.6 mW of it in the lanes and SRAMs. Both are
+estimates, since the SRAM views are typical only, and the top's rests on the
+lanes' own runs.
 
 4 Ports and pins
 ================
@@ -192,8 +199,8 @@ asynchronous and have no external delay.
 
 Over a lane only M7 to M9 are free, and M7 runs north to south, so the 396 west
 pins lie in three windows on M4 and M6 (``flow/mvs_top/pins.tcl``). The windows
-keep 1.08 um clear of the die corners. Their order from north to south is given
-below, with the span that top run 14 used.
+keep 1.08 um clear of the die corners. Their contents are given below from
+north to south, with the span that top run 16 used.
 
 ========  ==================  ==================  ============================================  ====
 Window    Allowed y (um)      Used y (um)         Ports                                         Pins
@@ -201,9 +208,9 @@ Window    Allowed y (um)      Used y (um)         Ports                         
 north     272.37 to 277.29    272.40 to 277.26    ``doc_data[127:0]``, ``ring_clk``,            148
                                                   ``ring_rst_n``, ``ring_in_valid``,
                                                   ``ring_in_first``, ``ring_in_data[15:0]``
-middle    133.19 to 145.19    141.61 to 145.16    ``clk``, ``rst_n``, ``doc_valid``,            36
-                                                  ``doc_ready``, ``doc_data[287:256]``
-middle                        133.26 to 135.56    ``score_valid``, ``score_ready``,             66
+middle    133.19 to 145.19    133.26 to 145.16    ``clk``, ``rst_n``, ``doc_valid``,            102
+                                                  ``doc_ready``, ``doc_data[287:256]``,
+                                                  ``score_valid``, ``score_ready``,
                                                   ``score_data[63:0]``
 south     1.08 to 6.00        1.12 to 5.97        ``doc_data[255:128]``, ``ring_out_valid``,    146
                                                   ``ring_out_first``, ``ring_out_data[15:0]``
@@ -212,19 +219,17 @@ south     1.08 to 6.00        1.12 to 5.97        ``doc_data[255:128]``, ``ring_
 The middle window is the 12 um channel between ``u_lane0`` and ``u_lane1``, and
 the other two are the 6 um margins along the north and south edges. Within a
 window the pin placer sets the order of the bits and spaces the pins at least
-one track apart, so the position of each bit is read from the layout of the
-delivered run. The pins are fixed before the kit-update ECO, which keeps them.
+one track apart, so the position of each bit is read from the delivered
+layout. The pins are fixed before the kit-update ECO, which keeps them.
 
 4.3 North and south pins
 ------------------------
 
-The pass-through pins lie within the width of the spine (x = 150.38 to
-316.32 um) on M5 and M7. In top run 14, ``pt_in``, ``pt_clk`` and ``pt_rst_n``
-used x = 173.96 to 297.62 um on the north edge, and ``pt_out`` x = 176.65 to
-300.06 um on the south edge. The scan ports lie on the south edge below the
-logic column (x = 208.35 to 258.35 um). In top run 14, which had no lane scan
-ports yet, ``scan_en``, ``scan_in`` and ``scan_out`` used x = 208.38 to
-209.34 um on M5.
+The pass-through pins lie within the width of the spine on M5 and M7. In top
+run 16, ``pt_in``, ``pt_clk`` and ``pt_rst_n`` used x = 172.50 to 294.78 um on
+the north edge, and ``pt_out`` x = 174.44 to 296.02 um on the south edge. The
+scan ports lie on the south edge below the logic column, on M5 and M7, at
+x = 208.38 to 258.35 um.
 
 5 Pass-through bus
 ==================
@@ -239,8 +244,8 @@ bus runs between them on M7, and on M5 where free, over the spine macros, and
 stays out of the boundary between lanes and spine.
 
 The budgets of the bus are given below. The neighbour's share is the external
-delay of Section 4.1, and the inside figures are plan figures
-("Bangkok-MVS Specification", Section 10.1).
+delay of Section 4.1, and the inside figures are those of "Bangkok-MVS
+Specification", Section 10.1.
 
 =====================  ==================================  ===========================
 Path                   Neighbour must meet                 Inside the block
@@ -255,9 +260,9 @@ stage 2 to ``pt_out``  at most 450 ps from ``pt_out`` to   about 420 ps
                        its hold met by that path alone
 =====================  ==================================  ===========================
 
-In top run 14 every pass-through path met setup at SS (worst +224.4 ps, and
-+256.9 ps from ``pt_in``) and hold at FF (worst +1.3 ps, and +6.1 ps from
-``pt_in``).
+In the sign-off run of top run 16 every path on ``pt_clk`` met setup at SS
+(worst +62.2 ps, stage 1 to ``scan_out[8]``) and hold at FF (worst +1.2 ps,
+``scan_in[7]`` to stage 2).
 
 6 Register ring
 ===============
@@ -282,30 +287,25 @@ inversion count.
 
 The top's own flip-flops are stitched by the flow into ten chains on
 ``scan_in[9:0]`` and ``scan_out[9:0]``. The lane chains are hard chains of the
-lane macro and have top ports of their own, new in this release. Chain k of
-``u_lane<n>`` is shifted through ``lane_scan_in[2n+k]`` and
-``lane_scan_out[2n+k]``, and each of these 16 ports passes through one register
-on ``clk`` beside its south pin. A lane chain therefore shifts one cycle longer
-at each end than inside the lane. The chains are listed below.
+lane macro and have top ports of their own. Chain k of ``u_lane<n>`` is
+shifted through ``lane_scan_in[2n+k]`` and ``lane_scan_out[2n+k]``, and each
+of these 16 ports passes through one register on ``clk`` beside its south
+pin, so a lane chain shifts one cycle longer at each end than inside the lane.
+The chains of top run 16 are listed below, as traced and shifted by
+``scripts/scan_shift.sh``.
 
-=============================  ============  ==============================  ===============
+=============================  ============  ==============================  ======
 Chain bits                     Clock         Contents                        Length
-=============================  ============  ==============================  ===============
-``scan_*`` 0 to 6              ``clk``       the top's core flip-flops       not yet traced
-``scan_*`` 7 and 8             ``pt_clk``    pass-through stages 1 and 2     512 each
+=============================  ============  ==============================  ======
+``scan_*`` 0 to 6              ``clk``       the top's core flip-flops       813
+``scan_*`` 7 and 8             ``pt_clk``    pass-through stages 1 and 2     512
 ``scan_*`` 9                   ``ring_clk``  ring node and register file     327
 ``lane_scan_*`` 0, 2, 4, 6     ``clk``       lane chain 0 and two registers  2,325
 ``lane_scan_*`` 1, 3, 5, 7     ``clk``       lane chain 1 and two registers  2,324
-=============================  ============  ==============================  ===============
+=============================  ============  ==============================  ======
 
-The pass-through and ring lengths are those of top run 14. The lane chains
-hold 2,323 and 2,322 flip-flops (lane run 7), to which the two port registers
-are added. No top has yet been built with the lane scan ports, so the top's
-core chains have not been traced in that form. In top run 14, where they still
-carried the lane chains, the top's own core flip-flops numbered 5,698, so each
-of the seven chains is expected to hold about 814 (estimate). The longest
-chain is then a lane chain, and a full shift takes 2,325 cycles, 23.3 us at
-100 MHz.
+The lane chains hold 2,323 and 2,322 flip-flops (lane run 10). A full shift
+takes 2,325 cycles, 23.3 us at 100 MHz.
 
 8 Hand-off views
 ================
@@ -313,73 +313,123 @@ chain is then a lane chain, and a full shift takes 2,325 cycles, 23.3 us at
 8.1 Views
 ---------
 
-``make handoff`` builds both levels to GDS, writes the lane's views with
-``flow/mvs_lane/write_views.sh`` and collects the views with
-``scripts/handoff.sh`` into ``build/handoff/mvs_lane`` and
-``build/handoff/mvs_top``. A missing view stops the script. None of the views
-is committed. The views of each level are listed below.
+``scripts/handoff.sh`` writes the views of both levels into ``build/handoff``
+(``HANDOFF_OUT``), one folder a level. It takes the kit-update ECO databases
+of ``eco/eco.sh`` by default, and the frozen databases on request
+(``scripts/handoff.sh frozen``): the lane after its routed repair and the top
+of the flow's final stage. Each level's databases are read from their
+results folder (``HANDOFF_LANE``, ``HANDOFF_TOP``). The script stops on any
+missing database or view, and lists the views of each level with their
+SHA-256 and source database in that level's ``manifest.tsv``. None of the
+views is committed. The views of each level are listed below.
 
-============================  ============  =====================================================
-File                          Level         Content
-============================  ============  =====================================================
-``LEVEL.gds``                 both          final layout, with the lanes merged into the top's
-``LEVEL.v``                   both          final netlist
-``LEVEL.spef``                both          parasitics of the flow's final extraction
-``LEVEL.sdc``                 both          constraints as written by the flow's final stage
-``LEVEL.modes.sdc``           both          constraints of both modes (Section 8.3)
-``mvs_lane.lef``              lane          abstract (Section 8.2)
-``mvs_lane_slow.lib``         lane          timing model at SS, 0.63 V, 100 C
-``mvs_lane_typical.lib``      lane          timing model at TT, 0.70 V, 25 C
-``mvs_lane_fast.lib``         lane          timing model at FF, 0.77 V, 0 C
-============================  ============  =====================================================
+=============================  ======  ========================================================
+File                           Level   Content
+=============================  ======  ========================================================
+``LEVEL.gds``                  both    final layout, with the lanes merged into the top's
+``LEVEL.v``                    both    final netlist
+``LEVEL_SS.spef``,             both    parasitics of the routed database (Section 8.3)
+``_TT.spef``, ``_FF.spef``
+``LEVEL_func.sdc``,            both    constraints of each mode (Section 8.4)
+``LEVEL_shift.sdc``
+``LEVEL_eco_changes.tsv``      both    instances changed by the ECO (ECO databases only,
+                                       Section 9)
+``mvs_lane.lef``               lane    abstract (Section 8.2)
+``mvs_lane_slow.lib``          lane    timing model at SS, 0.63 V, 100 C
+``mvs_lane_typical.lib``       lane    timing model at TT, 0.70 V, 25 C
+``mvs_lane_fast.lib``          lane    timing model at FF, 0.77 V, 0 C
+=============================  ======  ========================================================
 
 No LEF or Liberty view of ``mvs_top`` is built, and no DEF is collected. The
 pin positions of the top are read from its GDS.
 
+The script was run on the frozen lane, on the lane of the ECO trial (Section
+9) and on top run 16, which shows that it works but is no hand-off of the
+top. Reading only the top's views of top run 16 in OpenSTA (netlist, SS SPEF,
+``func`` SDC, the kit's SS Liberty and the lane's slow model) gave the
+sign-off's setup figures at SS: -125.6 ps worst, -5.06 ns in all, and +62.2 ps
+on ``pt_clk``. The top that is handed off must be routed with the final lane
+abstract and go through its own ECO first.
+
 8.2 Lane abstract
 -----------------
 
-``flow/mvs_lane/write_views.sh`` reads the lane's final database in one
-OpenROAD session per corner and runs ``flow/mvs_lane/write_views.tcl``. Each
-session reads the kit's LVT and SLVT libraries at that corner with the SRAM's
-typical view, estimates parasitics from placement, and writes a timing model
-with ``write_timing_model``. The lane's own derates are removed before the
-model is written, because the top applies its own, and the clock port is left
-undriven so that no boundary buffer is counted into every arc. The slow session also
-writes the abstract with ``write_abstract_lef -bloat_occupied_layers``. The
-script copies the LEF, the SS and FF models and the lane's GDS to
-``build/mvs_top/lane``, where the top's flow reads them. The top's sign-off
-also reads the TT model.
+The lane's views are written by ``eco/write_views.tcl`` in one OpenROAD
+session per corner, from the routed database with the extracted parasitics of
+Section 8.3. Each session reads the kit's LVT and SLVT libraries at that
+corner with the SRAM's typical view, and writes a timing model with
+``write_timing_model`` (library ``mvs_lane_slow``, ``mvs_lane_typical`` or
+``mvs_lane_fast``, cell ``mvs_lane``). The lane's own derates are removed
+before the model is written, because the top applies its own, and the clock
+port is left undriven so that no boundary buffer is counted into every arc.
+The slow session also writes the abstract with ``write_abstract_lef
+-bloat_occupied_layers``. The views written in this way for the ECO trial
+were byte for byte those that ``eco/eco.sh`` wrote beside the trial's
+database for the top.
 
-The abstract of lane run 7 is a 146.88 x 127.17 um block. Its 290 signal pins
-lie on M4 along the east edge (R0 view) between y = 2.0 and 29.8 um, and its
-supply pins are the M6 straps of ``VDD`` and ``VSS`` across the whole width at
-a 5.4 um pitch. M1 to M6 are obstructed over the whole block, so the top
+The abstract is a 146.88 x 127.17 um block. Its 290 signal pins lie on M4
+along the east edge (R0 view) between y = 6.0 and 33.8 um, and its supply
+pins are the M6 straps of ``VDD`` and ``VSS`` across the whole width at a
+5.4 um pitch. M1 to M6 are obstructed over the whole block, so the top
 crosses a lane on M7 alone. A mirrored lane keeps its pins on the top's M4
-tracks because every pin is on that layer.
+tracks because every pin is on that layer. The abstract of the frozen lane
+and that of the ECO trial are the same file, byte for byte.
 
-The timing models rest on placement parasitics of the routed lane, not on its
-extraction, and the kit's SRAM views are typical only. Every figure of the top
-that times a path through a lane is therefore an estimate. Flat timing of both
-netlists with their own parasitics was read on top run 13 alone
-(``scripts/flat_timing.sh``).
+Every figure of the top that times a path through a lane rests on these
+models, and the SRAM views under them are typical only, so such figures are
+estimates. Flat timing of both netlists with their own parasitics
+(``scripts/flat_timing.sh``) was read on top run 13 alone.
 
-8.3 Constraints
+8.3 Parasitics
+--------------
+
+Each level's routed database is extracted by ``eco/extract.tcl`` with the
+rules of the database's kit (the derived kit for the ECO databases, the
+installed kit for the frozen ones), with the cuts given the via resistance of
+``setRC.tcl`` as sign-off does. The kit's extraction rules hold a single
+process model, and sign-off reads the same rules at every corner, so the
+three SPEF files come from one extraction and are identical. The corners
+differ in their Liberty alone.
+
+8.4 Constraints
 ---------------
 
 ``constraints/mvs_top.sdc`` and ``constraints/mvs_lane.sdc`` select their mode
-from the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``). Without
-it they give the flow's variant of the functional mode, in which ``scan_en`` is
-left free with multicycle paths of one shift period. Port delays are counted
-from the mean arrival of each clock at the port registers, which
-``at_mean_arrival`` from the sign-off installation (``/opt/signoff/sdc.tcl``)
-computes from the layout. Outside that installation the port delays must be
-referred to the same arrivals, which Section 2.1 gives for top run 14.
+from the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), as the
+sign-off configurations do. Without it they give the flow's variant of the
+functional mode, in which ``scan_en`` is left free with multicycle paths of
+one shift period. Their port delays are counted from the mean arrival of each
+clock at the port registers, which ``at_mean_arrival`` of the sign-off
+installation (``/opt/signoff/sdc.tcl``) computes from the layout.
+
+The hand-off SDC of each mode is written by ``write_sdc`` from a session that
+reads the routed database, its SPEF and the constraints with ``SIGNOFF_MODE``
+set. Every port delay in it names, with ``-reference_pin``, the clock pin of
+the register nearest the mean arrival, so the files stand alone and need no
+part of the sign-off installation. They hold the 5% derates, the doubled
+derates of the typical-only SRAMs and the case analysis of ``scan_en``.
 
 9 Kit-update ECO
 ================
 
 The kit update is taken by an ECO on the routed database of each level, which
-keeps macros, outline, pins and grid. The instances that the ECO changes at
-each level will be listed here by the ECO run. The ECO has not been run, so
-this section holds no figures yet.
+keeps macros, outline, pins and grid. ``eco/eco.tcl`` lists every instance
+that the ECO changes against its start database, with its kind (swapped,
+resized, added, removed, moved or rewired), its cell before and after and its
+place, and the hand-off carries that list as ``LEVEL_eco_changes.tsv``.
+
+The lane's ECO has run as a trial on the repaired lane of round 3, not yet on
+the frozen lane that the hand-off takes ("Run record: routed repair and
+kit-update ECO of the lane", Section 9). Its changes are given below. No
+banned instance was left, and the ECO's own timing read setup +11.5 ps at SS
+and hold +8.8 ps at FF. Its sign-off failed ``[frozen] clock_tree`` on a clock
+net that the repair had split, which the present script no longer does.
+Bench, equivalence, DRC, LVS, IR drop and the other checks beyond slack,
+electrical, clocks, routing and ``[frozen]`` were not run on it.
+
+=========  ========  =======  =====  =======  =====  ========  ===========
+Level      Swapped   Resized  Added  Removed  Moved  Rewired   Nets routed
+=========  ========  =======  =====  =======  =====  ========  ===========
+lane       82        26       506    0        0      1         869
+top        not run
+=========  ========  =======  =====  =======  =====  ========  ===========

@@ -287,14 +287,14 @@ with the point at which a completed write is used. Addresses 0x06, 0x07 and
 =======  ===================  =====  ======  ===========  ========================
 Addr     Register             Bits   Access  Reset        Write used
 =======  ===================  =====  ======  ===========  ========================
-0x00     ``ID``               31:0   RO      0x4D56_0100
+0x00     ``ID``               31:0   RO      0x4D56_0100  never (REJECTED)
 0x01     ``SIM_SHIFT``        3:0    RW      7            at the next swap (lanes)
 0x02     ``BUCKET``           31:0   RW      0x0301_FFFD  at the next swap (lanes)
 0x03     ``PRUNE_THRESHOLD``  15:0   RW      0x8000       at the next swap (top)
 0x04     ``QUERY_TOKENS``     5:0    RW      32           at the next swap (top)
 0x05     ``CENTROIDS``        10:0   RW      1,024        at the next swap (top)
-0x08     ``STATUS``           4:0    RO      0x01
-0x09     ``SWAP_COUNT``       15:0   RO      0
+0x08     ``STATUS``           4:0    RO      0x01         never (REJECTED)
+0x09     ``SWAP_COUNT``       15:0   RO      0            never (REJECTED)
 0x0A     ``ERRORS``           6:0    RW1C    0            at once
 =======  ===================  =====  ======  ===========  ========================
 

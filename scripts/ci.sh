@@ -120,6 +120,13 @@ kit_checks() {
     step "derived kit check fails on an unbanned cell" fails_on_bad_input bad_kit unban
     step "derived kit check fails on M3 rules at x1.10" fails_on_bad_input bad_kit rules
     step "derived kit check fails on M4 layer RC at x1.10" fails_on_bad_input bad_kit layer_rc
+    step "derived kit check fails on a withdrawn cell missing" \
+        fails_on 'banned cells missing: DFFHQNx1_ASAP7_75t_SL' build/ci/bad_withdrawn_missing.log bad_withdrawn missing
+    step "derived kit check fails on an allowed cell withdrawn" \
+        fails_on 'cells that are not banned: INVx2_ASAP7_75t_SL' build/ci/bad_withdrawn_extra.log bad_withdrawn extra
+    step "derived kit check fails on a withdrawn library unprefixed" \
+        fails_on 'expected withdrawn_asap7sc7p5t_INVBUF_SLVT_FF' build/ci/bad_withdrawn_unprefixed.log \
+        bad_withdrawn unprefixed
     step "banned cells fail on banned instances" fails_on_bad_input bad_banned
 }
 
@@ -128,6 +135,10 @@ bad_kit() {
     python3 tests/faults/kit_derived_fault.py "$1" build/kit_update/derived build/ci/bad_kit_$1 \
         >build/ci/bad_kit_$1.log 2>&1 || return 0
     python3 tests/kit_update/check_derived_kit.py build/ci/bad_kit_$1
+}
+bad_withdrawn() {
+    python3 tests/faults/kit_withdrawn_fault.py "$1" build/kit_update/derived build/ci/bad_withdrawn_$1 || return 0
+    python3 tests/kit_update/check_derived_kit.py build/ci/bad_withdrawn_$1
 }
 bad_banned() {
     NETLIST=tests/faults/kit_banned_cells.v TOP=kit_banned_cells \

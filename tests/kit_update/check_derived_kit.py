@@ -228,6 +228,84 @@ def check_ban_list(derived, expected):
 
 
 # =============================================================================
+# Withdrawn views
+# =============================================================================
+
+def withdrawn_name(name):
+    name = name.replace("asap7sc7p5t_", "asap7sc7p5t_withdrawn_", 1)
+    return name[:-3] if name.endswith(".gz") else name
+
+
+def library_name(text):
+    match = re.search(r'^\s*library\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    return match.group(1) if match else None
+
+
+def check_withdrawn(kit, derived, expected):
+    """The banned cells alone, as the kit has them, under withdrawn_ libraries."""
+    directory = derived / "lib/withdrawn"
+    if not directory.is_dir():
+        fail(f"no withdrawn views {directory}")
+        return []
+    wanted = []
+    before = len(failures)
+    for corner in CORNERS:
+        found = set()
+        for family, vt in VIEWS:
+            if vt != "SLVT":
+                continue
+            name = liberty_name(kit, family, vt, corner)
+            if name is None:
+                continue
+            kit_text = read_text(kit / "lib/NLDM" / name)
+            kit_cells, kit_outside = cells(kit_text)
+            banned = set(kit_cells) & set(expected)
+            path = directory / withdrawn_name(name)
+            if not banned:
+                if path.exists():
+                    fail(f"{path.name}: a withdrawn view of a family with no banned cell")
+                continue
+            wanted.append(path)
+            if not path.is_file():
+                fail(f"no withdrawn view {path}")
+                continue
+            text = read_text(path)
+            try:
+                withdrawn_cells, outside = cells(text)
+            except ValueError as error:
+                fail(f"{path.name}: {error}")
+                continue
+            kit_library = library_name(kit_text)
+            if library_name(text) != f"withdrawn_{kit_library}":
+                fail(f"{path.name}: library {library_name(text)}, expected withdrawn_{kit_library}")
+
+            # Blank lines between the kit's cells are not kept.
+            renamed = re.sub(r'^(\s*library\s*\(\s*"?)', r"\1withdrawn_", kit_outside, count=1, flags=re.M)
+            if [line for line in outside.splitlines() if line.strip()] != \
+                    [line for line in renamed.splitlines() if line.strip()]:
+                fail(f"{path.name}: text outside the cells differs from the kit's, library name aside")
+            missing = sorted(banned - set(withdrawn_cells))
+            extra = sorted(set(withdrawn_cells) - banned)
+            if missing:
+                fail(f"{path.name}: banned cells missing: {', '.join(missing)}")
+            if extra:
+                fail(f"{path.name}: cells that are not banned: {', '.join(extra)}")
+            changed = sorted(cell for cell in set(withdrawn_cells) & banned if withdrawn_cells[cell] != kit_cells[cell])
+            if changed:
+                fail(f"{path.name}: cells changed from the kit's: {', '.join(changed)}")
+            found |= set(withdrawn_cells) & banned
+        if found != set(expected):
+            fail(f"withdrawn views at {corner} lack {', '.join(sorted(set(expected) - found))}")
+    others = sorted(path.name for path in directory.iterdir() if path not in wanted)
+    if others:
+        fail(f"{directory}: files that are no withdrawn view: {', '.join(others)}")
+    if len(failures) == before:
+        print(f"check_derived_kit: {len(wanted)} withdrawn views hold the {len(expected)} banned cells "
+              "at each corner and nothing else, under withdrawn_ library names")
+    return wanted
+
+
+# =============================================================================
 # Layer RC and extraction rules
 # =============================================================================
 
@@ -359,6 +437,67 @@ def finish_reading(process, script, count):
         print(f"check_derived_kit: OpenSTA reads all {count} derived views, with no banned cell")
 
 
+# The withdrawn views are read in a session of their own, since the derived
+# views must show no banned cell.
+def start_withdrawn_reading(files, expected):
+    script = tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False)
+    script.write("foreach path {%s} {\n" % " ".join(str(path) for path in files))
+    script.write("    if {[catch {read_liberty $path} message]} {\n"
+                 "        puts \"READ_FAIL $path: $message\"\n"
+                 "        exit 1\n"
+                 "    }\n"
+                 "}\n")
+    script.write("foreach library [get_libs *] {\n"
+                 "    puts \"LIBRARY [$library name] [llength [get_lib_cells [$library name]/*]]\"\n"
+                 "}\n"
+                 "foreach cell {%s} {\n"
+                 "    puts \"CELL $cell [llength [get_lib_cells -quiet */$cell]]\"\n"
+                 "}\n" % " ".join(sorted(expected)))
+    script.write("puts \"READ_DONE [llength [get_libs *]] libraries\"\n")
+    script.close()
+    try:
+        process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", script.name],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    except OSError as error:
+        Path(script.name).unlink(missing_ok=True)
+        fail(f"OpenSTA cannot start: {error}")
+        return None
+    return process, script.name
+
+
+def finish_withdrawn_reading(process, script, count, expected):
+    try:
+        output, _ = process.communicate(timeout=120)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        fail("OpenSTA did not read the withdrawn views within 120 s")
+        return
+    finally:
+        Path(script).unlink(missing_ok=True)
+    errors = [line for line in output.splitlines() if line.startswith(("Error", "READ_FAIL"))]
+    done = re.search(r"^READ_DONE (\d+) libraries$", output, re.M)
+    if process.returncode != 0 or errors or not done:
+        fail("OpenSTA could not read the withdrawn views: " + (errors[0] if errors else output[-400:]))
+        return
+    before = len(failures)
+    libraries = dict((name, int(number)) for name, number in re.findall(r"^LIBRARY (\S+) (\d+)$", output, re.M))
+    if int(done.group(1)) != count or len(libraries) != count:
+        fail(f"OpenSTA read {done.group(1)} withdrawn libraries of {count}")
+    unprefixed = sorted(name for name in libraries if not name.startswith("withdrawn_"))
+    if unprefixed:
+        fail(f"OpenSTA reads withdrawn views as libraries without the prefix: {', '.join(unprefixed)}")
+    found = dict((cell, int(number)) for cell, number in re.findall(r"^CELL (\S+) (\d+)$", output, re.M))
+    short = sorted(cell for cell in expected if found.get(cell, 0) != len(CORNERS))
+    if short:
+        fail(f"OpenSTA does not find each of {', '.join(short)} at all {len(CORNERS)} corners of the withdrawn views")
+    if sum(libraries.values()) != len(expected) * len(CORNERS):
+        fail(f"OpenSTA finds {sum(libraries.values())} cells in the withdrawn views, "
+             f"expected {len(expected)} at each of {len(CORNERS)} corners")
+    if len(failures) == before:
+        print(f"check_derived_kit: OpenSTA reads all {count} withdrawn views, "
+              f"{len(expected)} banned cells at each corner")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the derived ASAP7 kit against the installed one.")
     parser.add_argument("derived", nargs="?", type=Path, default=DERIVED)
@@ -384,10 +523,18 @@ def main():
 
     expected = check_liberty(arguments.kit, derived)
     check_ban_list(derived, expected)
+    withdrawn = [path for path in check_withdrawn(arguments.kit, derived, expected) if path.is_file()]
+    withdrawn_reading = None
+    if withdrawn:
+        withdrawn_reading = start_withdrawn_reading(withdrawn, expected)
+    else:
+        fail("no withdrawn view to read with OpenSTA")
     check_layer_rc(arguments.kit, derived)
     check_rules(arguments.kit, derived)
     if reading:
         finish_reading(*reading, len(views))
+    if withdrawn_reading:
+        finish_withdrawn_reading(*withdrawn_reading, len(withdrawn), expected)
 
     if failures:
         print(f"check_derived_kit: FAIL, {len(failures)} problems in {derived}")
