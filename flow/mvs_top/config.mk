@@ -85,9 +85,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 # Clock tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-                  -buf_list BUFx12_ASAP7_75t_L -balance_levels
+                  -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MVS_TOP_FLOW)/pre_cts.tcl
+export TRUNK_CLOCKS           = clk
 # The top's SRAM write paths carry long control logic, so its SRAMs lead the
 # registers by less than the lane's.
 export SRAM_CLOCK_LEAD_PS     = 40

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# post_cts.tcl  Gates balanced, macros on the tree, then repair
+# post_cts.tcl  Blocks, port registers and gates hung, then repair
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -45,13 +45,10 @@ proc ungated_port {net} {
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)} {
+    write_db $::env(RESULTS_DIR)/4_1_tree.odb
+}
 
-# Gated subtrees balanced to the free tree
-# The tree builder gives each clock gate a tree of its own and balances them
-# against the free registers only coarsely (about 90 ps apart at SS in the
-# lane). Buffers ahead of an early gate's clock pin bring its registers to
-# the mean of the free registers, which saves hold repair on the paths
-# between them.
 proc gate_of {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -78,53 +75,7 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-set gated {}
-set free   {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {[$clock_pin getNet] eq "NULL"} continue
-    set gate [gate_of [$clock_pin getNet]]
-    set name "[$inst getName]/CLK"
-    if {$gate eq ""} {
-        dict lappend free [ungated_port [$clock_pin getNet]] $name
-    } else {
-        dict lappend gated [$gate getName] $name
-    }
-}
-
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_ps   12.0
-set inserted     0
-foreach gate_name [dict keys $gated] {
-    set gate  [$block findInst $gate_name]
-    set port  [ungated_port [[$gate findITerm CLK] getNet]]
-    if {![dict exists $free $port]} continue
-    set aim   [mean_arrival [dict get $free $port]]
-    set pins  [dict get $gated $gate_name]
-    set start [mean_arrival $pins]
-    lassign [pin_location [$gate findITerm CLK]] gate_x gate_y
-    for {set count 0} {$count < 8} {incr count} {
-        if {[mean_arrival $pins] > $aim - $balance_ps} break
-        set clock_pin [$gate findITerm CLK]
-        set feed [$clock_pin getNet]
-        set buffer [odb::dbInst_create $block $delay_master "clkbuf_gate_${count}_[$gate getId]"]
-        $buffer setLocation $gate_x $gate_y
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clknet_gate_${count}_[$gate getId]"]
-        $net setSigType CLOCK
-        $clock_pin disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $clock_pin connect $net
-        incr inserted
-        estimate_parasitics -placement
-    }
-    utl::info FLW 924 "$gate_name: registers at [format %.0f $start] ps, now\
-        [format %.0f [mean_arrival $pins]] ps, free registers at [format %.0f $aim] ps."
-}
-global_connect
-utl::info FLW 925 "Inserted $inserted buffers ahead of clock gates."
 
 proc insert_ahead {block pin master name} {
     set feed [$pin getNet]
@@ -193,7 +144,7 @@ proc root_port {net} {
     set port [ungated_port $net]
     if {$port eq ""} {
         set gate [gate_of $net]
-        if {$gate ne ""} {
+        if {$gate ne "" && [[$gate findITerm CLK] getNet] ne "NULL"} {
             set port [ungated_port [[$gate findITerm CLK] getNet]]
         }
     }
@@ -228,6 +179,10 @@ proc port_means {block} {
 # the port's first load, since an estimate from the span fell 116 and 125 ps
 # short for the east lanes (top run 16).
 proc port_first_load {block port} {
+    if {[dict exists $::trunk_ends $port]} {
+        set net [$block findNet [dict get $::trunk_ends $port]]
+        return [concat [list $net] [pin_location [net_driver $net]]]
+    }
     set net [[$block findBTerm $port] getNet]
     foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
@@ -290,7 +245,7 @@ estimate_parasitics -placement
 set means [port_means $block]
 foreach port [dict keys $needs] {
     set need  [dict get $needs $port]
-    set net   [[$block findBTerm $port] getNet]
+    lassign [port_first_load $block $port] net root_x root_y
     set start [dict get $means $port]
     set added 0
     while {[dict get $means $port] < $need - $buffer_ps / 2 && $added < 12} {
@@ -300,9 +255,8 @@ foreach port [dict keys $needs] {
                 lappend loads $iterm
             }
         }
-        lassign [pin_location [lindex $loads 0]] x y
         set buffer [odb::dbInst_create $block $buffer_master "clkbuf_root_${port}_$added"]
-        $buffer setLocation $x $y
+        $buffer setLocation $root_x $root_y
         $buffer setPlacementStatus PLACED
         set root_net [odb::dbNet_create $block "clknet_root_${port}_$added"]
         $root_net setSigType CLOCK
@@ -350,6 +304,12 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Hardened blocks are aimed a little before the registers at SS: their trees
+# carry more wire than the top's and scale less toward FF, where they came
+# about 30 ps later relative to the top's registers (tree trial of top run
+# 18).
+set lane_early_ps 15.0
+set ::trim_groups {}
 foreach entry $::macro_clock_pins {
     lassign $entry pin port
     set master [[[$pin getInst] getMaster] getName]
@@ -445,6 +405,11 @@ foreach entry $::macro_clock_pins {
         if {[get_property [get_pins $pin_name] arrival_max_rise] > $target - 15.0} break
         insert_ahead $block [$buffer findITerm A] $delay_master "macro_trim_${name}_$count"
     }
+    if {[string match fakeram* $master]} {
+        lappend ::trim_groups [list $port [list $pin] [$buffer findITerm A] 0.0 $lead $name]
+    } else {
+        lappend ::trim_groups [list $port [list $pin] [$buffer findITerm A] $lead $lane_early_ps $name]
+    }
     estimate_parasitics -placement
     set best_estimate [get_property [get_pins $pin_name] arrival_max_rise]
     utl::info FLW 922 "[[$pin getInst] getName] clocked from [[$first getNet] getName]\
@@ -521,22 +486,23 @@ foreach key [dict keys $port_groups] {
     set root_pin [$root findITerm A]
     set aim [expr {[dict exists $aims $port] ? [dict get $aims $port] : ""}]
 
-    # A gate that clocks port registers alone is moved beside them and fed
-    # like an ungated tile, one buffer level deeper. A gate that also clocks
-    # other registers stays on its own tree.
-    set feed_pin $root_pin
-    set extra 1
+    # A gated group hangs below its own gate, which is fed with the other
+    # gates further down. A gate that clocks port registers alone is moved
+    # beside them.
     if {$tile eq "gate"} {
-        set gate [[net_driver $source] getInst]
         $root_pin connect $source
-        set feed_pin [expr {[llength [$source getITerms]] > 2 ? "" : [$gate findITerm CLK]}]
-        if {$feed_pin ne ""} {
+        if {[llength [$source getITerms]] <= 2} {
+            set gate [[net_driver $source] getInst]
             lassign [pin_location $root_pin] root_x root_y
             $gate setLocation $root_x $root_y
             $gate setPlacementStatus PLACED
-            set extra 2
         }
+        utl::info FLW 932 "$net_name: [llength $pins] port registers under\
+            [expr {$levels + 1}] buffer levels below their gate."
+        continue
     }
+    set feed_pin $root_pin
+    set extra 1
     if {$feed_pin ne "" && $aim ne ""} {
         # The feed is picked by estimate and picked again, aimed earlier by
         # the miss, while the registers arrive late.
@@ -602,6 +568,7 @@ foreach key [dict keys $port_groups] {
             insert_ahead $block $trim_pin $delay_master "port_trim_${group_index}_$count"
             estimate_parasitics -placement
         }
+        lappend ::trim_groups [list $port $pins $trim_pin 0.0 0.0 "$net_name $tile"]
         utl::info FLW 931 "$net_name $tile: [llength $pins] port registers under\
             [expr {$levels + 1}] buffer levels, at [format %.0f $start] ps, now\
             [format %.0f [pin_arrivals_mean $pins]] ps, aim [format %.0f $aim] ps."
@@ -611,6 +578,163 @@ foreach key [dict keys $port_groups] {
     }
 }
 global_connect
+
+# Clock gates hung at their registers' aim
+# Each gate taken off before the tree is fed from the tree net whose
+# estimated arrival puts its registers at the mean of the free registers,
+# picked again, aimed by the miss, while they miss it, and trimmed with delay
+# buffers if they still arrive early.
+set gate_depth_ps 75.0
+set gate_sinks {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} continue
+    set gate [gate_of [$clock_pin getNet]]
+    if {$gate ne ""} {
+        dict lappend gate_sinks [$gate getName] $clock_pin
+    }
+}
+foreach entry $::gate_clock_pins {
+    lassign $entry pin port
+    if {[$pin getNet] ne "NULL"} continue
+    set gate [$pin getInst]
+    set name [string map {/ _} [$gate getName]]
+    set aim  [dict get $aims $port]
+    if {![dict exists $gate_sinks [$gate getName]]} {
+        utl::warn FLW 936 "[$gate getName] clocks no register; fed at the aim less [format %.0f $gate_depth_ps] ps."
+        set pins [list $pin]
+        set aim [expr {$aim - $gate_depth_ps}]
+    } else {
+        set pins [dict get $gate_sinks [$gate getName]]
+    }
+    lassign [pin_location $pin] gate_x gate_y
+
+    set target [expr {$aim - $gate_depth_ps}]
+    set tap ""
+    set tried {}
+    set kept_miss Inf
+    for {set attempt 0} {$attempt < 6} {incr attempt} {
+        set best ""
+        set best_error Inf
+        foreach reach [list $port_reach_um Inf] {
+            foreach candidate $tree_drivers {
+                lassign $candidate net driver_port arrival x y
+                if {$driver_port ne $port || $arrival eq "" || $net in $tried} continue
+                set span [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+                if {$span > $reach} continue
+                set estimate [expr {$arrival + $span * $wire_ps_per_um + (2 + int($span / $repeater_um)) * $buffer_ps}]
+                if {abs($target - $estimate) < $best_error} {
+                    set best $net
+                    set best_error [expr {abs($target - $estimate)}]
+                    set best_at [list $x $y]
+                }
+            }
+            if {$best_error < 2 * $port_step_ps} break
+        }
+        if {$best eq ""} break
+        lappend tried $best
+        if {$tap eq ""} {
+            set tap [tap_feed $block $best {*}$best_at "gate_$name" $buffer_master]
+            $pin connect [[$tap findITerm Y] getNet]
+        } else {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $best
+            $tap setLocation {*}$best_at
+        }
+        estimate_parasitics -placement
+        set miss [expr {[pin_arrivals_mean $pins] - $aim}]
+        if {abs($miss) < abs($kept_miss)} {
+            set kept_miss $miss
+            set kept [list $best $best_at]
+        }
+        if {abs($miss) <= $port_step_ps || ($miss < 0 && $attempt >= 3)} break
+        set target [expr {$target - $miss}]
+    }
+    if {$tap ne "" && [lindex $kept 0] ne [[$tap findITerm A] getNet]} {
+        lassign $kept best best_at
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $best
+        $tap setLocation {*}$best_at
+        estimate_parasitics -placement
+    }
+
+    # A tap far from its gate drives the gate through repeaters.
+    lassign $best_at tap_x tap_y
+    set span [ord::dbu_to_microns [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
+    set repeats [expr {int($span / $repeater_um)}]
+    if {$repeats > 0} {
+        $pin disconnect
+        set feed [[$tap findITerm Y] getNet]
+        for {set step 1} {$step <= $repeats} {incr step} {
+            set along  [expr {double($step) / ($repeats + 1) * (abs($gate_x - $tap_x) + abs($gate_y - $tap_y))}]
+            set x_move [expr {min($along, abs($gate_x - $tap_x))}]
+            set y_move [expr {$along - $x_move}]
+            set x [expr {round($tap_x + ($gate_x >= $tap_x ? 1 : -1) * $x_move)}]
+            set y [expr {round($tap_y + ($gate_y >= $tap_y ? 1 : -1) * $y_move)}]
+            set repeater [odb::dbInst_create $block $buffer_master "clkbuf_gate_${name}_$step"]
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $feed
+            set feed [odb::dbNet_create $block "clknet_gate_${name}_$step"]
+            $feed setSigType CLOCK
+            [$repeater findITerm Y] connect $feed
+        }
+        $pin connect $feed
+        estimate_parasitics -placement
+    }
+
+    set start [pin_arrivals_mean $pins]
+    for {set count 0} {$count < 16} {incr count} {
+        if {[pin_arrivals_mean $pins] > $aim - $port_step_ps} break
+        insert_ahead $block $pin $delay_master "gate_trim_${name}_$count"
+        estimate_parasitics -placement
+    }
+    lappend ::trim_groups [list $port $pins $pin 0.0 0.0 [$gate getName]]
+    utl::info FLW 937 "[$gate getName]: [llength $pins] registers from [[[$tap findITerm A] getNet] getName]\
+        through $repeats repeaters, at [format %.0f $start] ps, now\
+        [format %.0f [pin_arrivals_mean $pins]] ps, aim [format %.0f $aim] ps."
+}
+global_connect
+
+# Final trim
+# Every tap hung after the aims were taken loads the tree, so the registers
+# end later than the aims (about 30 ps in the tree trial). Groups that are
+# still early are trimmed once more against the mean of all registers. The
+# first delay buffer is measured, and the rest of the trim goes in at once.
+proc group_arrival {pins add} {
+    return [expr {[pin_arrivals_mean $pins] + $add}]
+}
+estimate_parasitics -placement
+set means [port_means $block]
+foreach group $::trim_groups {
+    lassign $group port pins feed add lead name
+    set aim [expr {[dict get $means $port] - $lead}]
+    set start [group_arrival $pins $add]
+    if {$start > $aim - $port_step_ps} continue
+    set label [string map {/ _ " " _ \\ "" \[ "" \] ""} $name]
+    insert_ahead $block $feed $delay_master "final_trim_${label}_0"
+    estimate_parasitics -placement
+    set step [expr {max(5.0, [group_arrival $pins $add] - $start)}]
+    set more [expr {int(($aim - [group_arrival $pins $add]) / $step)}]
+    for {set count 1} {$count <= min($more, 12)} {incr count} {
+        insert_ahead $block $feed $delay_master "final_trim_${label}_$count"
+    }
+    estimate_parasitics -placement
+    utl::info FLW 939 "$name: at [format %.0f $start] ps, now\
+        [format %.0f [group_arrival $pins $add]] ps after [expr {max(1, min($more, 12) + 1)}]\
+        delay buffers, aim [format %.0f $aim] ps."
+}
+global_connect
+
+# Trial of the tree alone
+if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)} {
+    estimate_parasitics -placement
+    detailed_placement
+    write_db $::env(RESULTS_DIR)/4_1_trial.odb
+    utl::info FLW 938 "Tree trial written; stopping before repair."
+    exit
+}
 
 # Timing repair
 estimate_parasitics -placement
