@@ -94,11 +94,15 @@ export TRUNK_CLOCKS           = clk
 export SRAM_CLOCK_LEAD_PS     = 40
 export POST_CTS_TCL           = $(MVS_TOP_FLOW)/post_cts.tcl
 export PORT_SUBTREE_CLOCKS    = clk
+# Input paths to the skid enables and the ready register miss by up to 90 ps
+# before repair, and these registers' own paths have 130 to 580 ps to spare.
+export CLOCK_LATE_REGISTERS   = u_doc_in/skid_enable_* u_doc_in/ready_q*
+export CLOCK_LATE_PS          = 35
 
 # Routing
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL  = $(MVS_ROOT)/flow/common/route_congestion.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(MVS_TOP_FLOW)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
 # Hold repair on global-route parasitics took over 30 minutes at the top (top

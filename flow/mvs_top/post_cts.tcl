@@ -440,6 +440,48 @@ proc pin_arrivals_mean {pins} {
 }
 
 
+# Subtree by bisection
+# As the shared port subtree, but a leaf wider than a tile is split once
+# more: one south skid register placed 110 um from its group got a 300 ps
+# clock slew on its leaf's wire (tree stage of top run 18).
+proc subtree_by_bisection {block points prefix levels master span_limit} {
+    set count [llength $points]
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / $count)}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / $count)}]
+
+    set index [incr ::port_subtree_count]
+    set buffer [odb::dbInst_create $block $master "clkbuf_port_${prefix}_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_port_${prefix}_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+
+    if {$count == 1 || ($levels <= 0 && $x_span + $y_span <= $span_limit)} {
+        foreach point $points {
+            [lindex $point 0] connect $net
+        }
+        return $buffer
+    }
+
+    set axis [expr {$x_span >= $y_span ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {$count / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+        set child [subtree_by_bisection $block $part $prefix [expr {$levels - 1}] $master $span_limit]
+        [$child findITerm A] connect $net
+    }
+    return $buffer
+}
+
 # Mean arrival of each clock's registers outside the port groups
 set others {}
 foreach inst [$block getInsts] {
@@ -482,7 +524,8 @@ foreach key [dict keys $port_groups] {
         lappend points [list $pin $x $y]
     }
     set levels [expr {max(0, int(ceil(log(double([llength $pins]) / $port_leaf_size) / log(2))))}]
-    set root [port_subtree $block $points "g$group_index" $levels $buffer_master]
+    set root [subtree_by_bisection $block $points "g$group_index" $levels $buffer_master \
+        [ord::microns_to_dbu [expr {2 * $port_tile_um}]]]
     set root_pin [$root findITerm A]
     set aim [expr {[dict exists $aims $port] ? [dict get $aims $port] : ""}]
 
@@ -726,6 +769,39 @@ foreach group $::trim_groups {
         delay buffers, aim [format %.0f $aim] ps."
 }
 global_connect
+
+# Registers clocked late
+# Each input path is timed against a reference register at the mean, with
+# the derates on the whole tree and no reconvergence credit, which costs
+# about 80 ps at SS (tree trial of top run 18). The registers named in
+# CLOCK_LATE_REGISTERS end the worst input paths and lead to paths with
+# hundreds of picoseconds to spare, so their clock is delayed to
+# CLOCK_LATE_PS past the mean, inside the port skew limit.
+if {[info exists ::env(CLOCK_LATE_REGISTERS)]} {
+    estimate_parasitics -placement
+    set means [port_means $block]
+    foreach inst [$block getInsts] {
+        set late_match 0
+        foreach pattern $::env(CLOCK_LATE_REGISTERS) {
+            if {[string match $pattern [$inst getName]]} {
+                set late_match 1
+            }
+        }
+        if {!$late_match} continue
+        set pin  [$inst findITerm CLK]
+        set aim  [expr {[dict get $means [root_port [$pin getNet]]] + $::env(CLOCK_LATE_PS)}]
+        set name "[$inst getName]/CLK"
+        set start [get_property [get_pins $name] arrival_max_rise]
+        for {set count 0} {$count < 8} {incr count} {
+            if {[get_property [get_pins $name] arrival_max_rise] > $aim - $port_step_ps} break
+            insert_ahead $block $pin $delay_master "late_[$inst getId]_$count"
+            estimate_parasitics -placement
+        }
+        utl::info FLW 940 "[$inst getName]: clock at [format %.0f $start] ps, now\
+            [format %.0f [get_property [get_pins $name] arrival_max_rise]] ps, aim [format %.0f $aim] ps."
+    }
+    global_connect
+}
 
 # Trial of the tree alone
 if {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL)} {
