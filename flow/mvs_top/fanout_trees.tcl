@@ -12,6 +12,10 @@
 # that keeps more repeaters on rows. repair_design -buffer_gain, tried
 # first, crashed in its early sizing round.
 
+# The flow sources this hook inside a procedure.
+global fanout_leaf_size fanout_repeater_um fanout_cluster_gap_um fanout_master fanout_block \
+    fanout_rows fanout_row_height fanout_row_base fanout_count
+
 set fanout_min_sinks   100
 set fanout_min_depth   8
 set fanout_leaf_size   12
