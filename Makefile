@@ -54,13 +54,13 @@ lane-gds:
 
 lane-repair:
 	ECO_KIT=installed eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_1
-	for round in 2 3 4; do \
+	for round in 2 3 4 5; do \
 	    ECO_KIT=installed ECO_HOLD_MARGIN=5 eco/eco.sh mvs_lane \
 	        build/mvs_lane/repair_$$((round - 1))/results/asap7/mvs_lane/eco/6_final.odb \
 	        build/mvs_lane/repair_$$round || exit 1; \
 	done
 	rm -rf build/mvs_lane/repair
-	cp -r build/mvs_lane/repair_4 build/mvs_lane/repair
+	cp -r build/mvs_lane/repair_5 build/mvs_lane/repair
 
 top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish

@@ -100,6 +100,7 @@ echo "eco: $level with the $kit_name kit ($ECO_KIT_DIR), from $start to $out"
 export ECO_SDC=${ECO_SDC:-$PWD/constraints/$level.sdc}
 export ECO_SETUP_MARGIN=${ECO_SETUP_MARGIN:-10}
 export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-10}
+export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-10}
 
 # Each session runs in the level's ORFS environment, on four threads.
 orfs() {

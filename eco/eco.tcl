@@ -99,11 +99,17 @@ if {[info exists ::env(ECO_SWAP_LIST)]} {
 # =============================================================================
 
 # The SDC asks for mean clock arrivals, after which a later load is timed
-# wrongly until the SPEF is read again.
-read_spef $::env(ECO_SPEF)
+# wrongly until the SPEF is read again. Each corner reads it on its own,
+# because a single read left FF slew 25 ps and FF hold 3 ps more optimistic
+# than sign-off, which times one corner at a time.
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-read_spef $::env(ECO_SPEF)
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 # Fillers are placed again after the repair. Every other cell is locked, so
 # that only new and resized cells move in legalization.
@@ -111,15 +117,27 @@ remove_fillers
 global_route -start_incremental
 
 # Drivers of slew misses stay free, since the resizer does not size a locked
-# cell (a third round on the lane changed nothing on 10 such pins).
-set free_drivers {}
+# cell (a third round on the lane changed nothing on 10 such pins). A pin
+# within ECO_SLEW_MARGIN ps of the kit's 320 ps limit counts as a miss,
+# because the nets that a round routes again come out a few ps either way.
+# The design limit is lowered for this report only, and the setting of 1e6
+# after it gives Liberty's limits back, since the lower one applies.
+set_max_transition [expr {320 - $::env(ECO_SLEW_MARGIN)}] [current_design]
 report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+set_max_transition 1e6 [current_design]
+
+set free_drivers {}
+set clock_nets {}
 set stream [open $reports/eco_slew_before.rpt]
 while {[gets $stream line] >= 0} {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set net [[$inst findITerm $pin_name] getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+        continue
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             dict set free_drivers [[$iterm getInst] getName] 1
@@ -127,7 +145,8 @@ while {[gets $stream line] >= 0} {
     }
 }
 close $stream
-step "[dict size $free_drivers] drivers of slew misses left free"
+step "[dict size $free_drivers] drivers of slew misses within $::env(ECO_SLEW_MARGIN) ps left free,\
+    [dict size $clock_nets] clock nets to route again"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -352,5 +371,23 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental -allow_congestion
+
+# Clock nets of slew misses are routed again on M5 and M6 alone, the layer
+# values that the tree was built with (flow/common/clock_wire.tcl), with
+# their drivers and loads unchanged. A larger driver moves its input pin, and
+# the parent net's new route made a sibling branch 33 ps early in a trial.
+# The incremental route keeps a net whose pins stay in place, so these nets
+# get a route of their own.
+if {[dict size $clock_nets] > 0} {
+    foreach name [dict keys $clock_nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_routing_layers -clock M5-M6
+    set_nets_to_route [get_nets [dict keys $clock_nets]]
+    global_route -allow_congestion
+}
 write_db $reports/eco_repaired.odb
 step "global routes of the touched nets, repaired database written for eco/route.tcl"

@@ -12,11 +12,16 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ECO_DATABASE)
 
 # The SDC asks for mean clock arrivals, after which a later load is timed
-# wrongly until the SPEF is read again.
-read_spef $::env(ECO_SPEF)
+# wrongly until the SPEF is read again. Each corner reads it on its own, as
+# in eco/eco.tcl.
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-read_spef $::env(ECO_SPEF)
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 # Figures, in ps
 set figures {}

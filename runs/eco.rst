@@ -283,3 +283,184 @@ database's netlist can be compared. Run again on the same result:
 
 Only the split clock net is left, which the present script no longer makes;
 a kit ECO on round 4's database with it was not run.
+
+10 Fifth round: the last clock slew miss
+========================================
+
+All three pins that round 4 left over 320 ps at FF are leaf buffers on one
+net, ``clknet_3_5_0_clk_regs``. Its driver ``clkbuf_3_5_0_clk_regs``
+(``BUFx12_ASAP7_75t_L``) sits in the west channel at x = 50.8 um, and its 18
+loads are 17 leaf buffers (``BUFx12``) at x = 106 to 128 um and the tree's
+dummy load beside the driver. The net ran 171 um, 116 of them on M3 and M4,
+while the tree was built with M5 wire values (``flow/common/clock_wire.tcl``).
+The slew is made in the wire: with the wires held, a ``BUFx16f`` driver took
+the worst pin from 321.3 to 318.1 ps and a ``BUFx24`` to 316.1 ps.
+
+The repair had not seen the miss, because ``eco/eco.tcl`` and
+``eco/timing.tcl`` read the SPEF once for all three corners. In that session
+the FF scene read 296 ps at ``clkbuf_leaf_36_clk_regs/A`` and FF hold
++6.2 ps. With ``read_spef -corner`` for each corner, the same database reads
+321.3 ps and +3.0 ps, which are sign-off's figures.
+
+Both scripts now read the SPEF for each corner. A pin within
+``ECO_SLEW_MARGIN`` (10 ps by default) of the limit counts as a miss. A clock
+net with such a pin keeps its driver and loads and is routed again on M5 and
+M6 alone (``set_nets_to_route``, since the incremental route keeps a net
+whose pins have not moved). A trial that gave the driver a ``BUFx24`` failed.
+The wider cell moved its input pin, the parent net ``clknet_1_1_0_clk_regs``
+was routed again, and the sibling branch under ``clkbuf_3_4_0_clk_regs`` came
+33 ps early at SS. The driver's own net also came out longer:
+
+.. code-block:: text
+
+   trial, BUFx24:  eco: after  setup SS    -4.6 ps (TNS -8.7), ... 3 endpoints
+                   eco: after  14 slew and 0 capacitance violations
+                   clkbuf_leaf_45_clk_regs/A  320.00  339.89  -19.89 (VIOLATED)
+   round 5:        eco: after  setup SS   +17.3 ps (TNS 0.0), ... 0 endpoints
+                   eco: after  hold SS   +18.2 ps, TT   +16.0, FF    +5.5 (TNS 0.0), 0 endpoints
+
+Round 5 sized one data buffer (``wire7434`` to ``BUFx16f``), split one data
+net and added two hold buffers. It routed 8 nets again in 16 minutes with
+no router violation (23 minutes for the whole run, six threads). The table
+gives the routed wire of ``clknet_3_5_0_clk_regs`` by layer, from the DEF.
+
+==============  =====  =====  =====  =====  =====  ======
+Route           M2     M3     M4     M5     M6     Total
+==============  =====  =====  =====  =====  =====  ======
+Round 4         0.8    41.1   74.9   33.1   21.1   171.0
+Trial, BUFx24   2.9    54.9   87.6   21.2   8.4    175.0
+Round 5         0.7    1.7    91.4   71.8   12.6   178.2
+==============  =====  =====  =====  =====  =====  ======
+
+The sign-off figures follow, worst over both modes. The trial's figures come
+from the repair's own timing, which equals sign-off's on round 4's database
+since the change above. The trial was not given to sign-off.
+
+=============================  ===========  ============  ===========
+Figure                         Round 4      Trial, x24    Round 5
+=============================  ===========  ============  ===========
+Setup SS (ps)                  +17.9        -4.6          +18.6
+Hold FF (ps)                   +3.0         +5.1          +5.5
+Slew pins over, FF             3            14            0
+Worst slew (ps)                321.3 (FF)   339.9         288.9 (FF)
+Port skew, SS (ps)             40.8         -             40.2
+Clock slew, TT (ps)            41.4         -             41.4
+IR drop VDD / VSS (%)          0.487/0.435  -             0.487/0.435
+Cells resized / added          -            2 / 18        1 / 3
+Nets routed again              -            38            8
+=============================  ===========  ============  ===========
+
+Round 5 was judged with a copy of ``signoff/mvs_lane.toml`` pointing at its
+output. ``slack``, ``electrical``, ``clocks`` and ``routing`` passed, and
+the whole run passed every check but ``record``, which has no row for the
+copy's name. The database was then copied to the frozen flow's place, the
+lane's row in ``signoff/pending`` was removed, and the lane's own
+configuration gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mvs_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make lane-repair`` now runs five rounds. Rounds 1 to 4 of this record ran
+with earlier versions of ``eco/eco.tcl``, so the Makefile's rounds with the
+present script were not run as such.
+
+.. code-block:: text
+
+   ECO_KIT=installed ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane \
+       build/eco_dev/lane_repair4/results/asap7/mvs_lane/eco/6_final.odb build/lane_close/repair_5
+   signoff run build/lane_close/mvs_lane_repair5.toml --only slack,electrical,clocks,routing -j 6 \
+       --out build/lane_close/so_repair5_partial
+   signoff run build/lane_close/mvs_lane_repair5.toml -j 6 --out build/lane_close/so_repair5_whole
+   signoff run signoff/mvs_lane.toml --record -j 6 --out build/signoff/mvs_lane
+
+11 Kit-update ECO on the signed-off lane
+========================================
+
+The kit-update ECO ran on round 5's database, with the script of Section 10,
+first with the default hold margin of 10 ps and then with 5 ps. Before the
+repair, the updated kit read setup -9.2 ps at SS (one endpoint), hold
++3.4 ps at FF and no slew miss. In the first run the detailed route stopped
+after 20 minutes on an untouched net, and the first retry routed clean:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_link/low_half\[20\]$_DFFE_PP_/SI does not have access point
+   eco: retry 1 of 6 after DRT-1231 at u_link/low_half\[20\]$_DFFE_PP_/SI
+   eco: 372 signal nets to route, 39021 keep their wires
+   eco: detailed route in 19 min, 0 violations left
+
+The second run routed clean at the first attempt in 17 minutes. Both left no
+banned instance (``scripts/banned_cells.tcl``: 0 among 77,587 and 77,499
+cells), and ``eco/check_swap.sh`` passed on both results (7 planted banned
+instances counted, all swapped back). The instance changes, as
+``eco/eco.tcl`` counts them, are listed below. Sign-off's ``[frozen]``
+figures count 90 resized cells in both runs (swaps and sizes together) and
+6 moved.
+
+==================  ====================  ==============================
+Change              Hold margin 10 ps     Hold margin 5 ps
+==================  ====================  ==============================
+Swapped             82                    82 (39 BUFx2, 43 INVx1 to LVT)
+Resized             20                    20
+Added               160 (139 BUFx2)       34 (13 BUFx2, 15 BUFx3)
+Removed, moved      0                     0
+Rewired             1                     1 (``u_mac/_23469_``)
+Nets routed again   372                   121
+==================  ====================  ==============================
+
+The sign-off figures of ``signoff/mvs_lane_eco.toml`` follow, worst over
+both modes, against the lane of Section 10 on the installed kit.
+
+=============================  ===========  ===========  ===========
+Figure                         Lane         ECO, 10 ps   ECO, 5 ps
+=============================  ===========  ===========  ===========
+Kit                            installed    derived      derived
+Setup SS (ps)                  +18.6        +11.2        +11.2
+Hold FF (ps)                   +5.5         +7.6         +3.2
+Worst slew, FF (ps)            288.9        306.1        306.1
+Port skew, SS (ps)             40.2         43.5         43.6
+IR drop VDD (%)                0.487        0.507        0.502
+IR drop VSS (%)                0.435        0.445        0.445
+Power (mW)                     47.56        48.03        48.02
+Frozen                         -            pass         pass
+Verdict                        PASS         FAIL         FAIL
+=============================  ===========  ===========  ===========
+
+Both ECO results fail on static IR drop at VDD and on ``record``, which
+has no row for ``mvs_lane_eco`` because no run of it has been recorded.
+Every other check passed, ``frozen`` among them (ports, logic, clock tree,
+pins, pin order and outline unchanged).
+
+.. code-block:: text
+
+   fail drop/VDD: 0.50714 % (at most 0.5), 3.55 mV at u_decode/hold10169 (146.205, 71.28)
+   fail drop/VDD: 0.502 % (at most 0.5), 3.51 mV at hold7069 (146.259, 71.28)
+
+The lowest rail voltages lie at the ends of M1 rails: at the east edge of
+the die (x = 146.3 um, y = 71.3 um, 0.696486 V) and at x = 124 um,
+y = 86.9 um (0.696496 V), where rows end at the ``u_fifo/u_rows`` macro.
+Both read 0.50% in the 5 ps run, so moving cells away from one spot would
+leave the other over. The lane had 0.487% at the first spot on the installed
+kit. The kit's higher M1 to M5 capacitance raises the switching current
+(power rose by 1% with either margin), and the 10 ps margin also placed five
+of its hold buffers within 3 um of that spot.
+The grid is frozen for the ECO, so the drop must come down through the
+current (fewer or weaker cells near the rail ends), which was not tried.
+
+.. code-block:: text
+
+   ECO_KIT=derived ECO_THREADS=6 eco/eco.sh mvs_lane \
+       build/lane_close/repair_5/results/asap7/mvs_lane/eco/6_final.odb build/lane_close/eco
+   ECO_KIT=derived ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane \
+       build/mvs_lane/repair/results/asap7/mvs_lane/eco/6_final.odb build/lane_close/eco_hold5
+   signoff run signoff/mvs_lane_eco.toml -D eco=build/lane_close/eco \
+       --only slack,electrical,clocks,routing,frozen -j 6 --out build/lane_close/so_eco_partial
+   signoff run signoff/mvs_lane_eco.toml -D eco=build/lane_close/eco -j 6 --out build/lane_close/so_eco_whole
+   eco/check_swap.sh build/lane_close/eco/results/asap7/mvs_lane/eco/6_final.odb build/lane_close/check_swap
+
+The same sign-off and check commands ran on ``build/lane_close/eco_hold5``.
+Not run: a recorded run of the ECO configuration, the top-level ECO with
+these lane views, and a repair of the IR drop.

@@ -1,17 +1,17 @@
 name,figure,value
 mvs_lane,bench_survivor_cycles,2048
-mvs_lane,cell_area_um2,4893.91
+mvs_lane,cell_area_um2,4894.29
 mvs_lane,core_area_um2,18544.7
 mvs_lane,die_area_um2,18678.7
 mvs_lane,excepted_endpoints,0
 mvs_lane,exceptions,1
-mvs_lane,hold_slack_ns,0.002977
+mvs_lane,hold_slack_ns,0.005525
 mvs_lane,period_ns,0.909
-mvs_lane,power_mw,47.5746
-mvs_lane,setup_slack_ns,0.017908
+mvs_lane,power_mw,47.5618
+mvs_lane,setup_slack_ns,0.01861
 mvs_lane,synth_cells,32474
 mvs_lane,timed_endpoints,22026
-mvs_lane,wire_length_um,386615
+mvs_lane,wire_length_um,386479
 mvs_top,bench_decision_cycles,8
 mvs_top,bench_prune_cycles_per_ktoken,1000
 mvs_top,bench_survivor_cycles,2048
