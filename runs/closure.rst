@@ -395,3 +395,135 @@ The run differs from lane run 10 in its clock tree, which the committed hook
 builds with tap buffers (Section 5). The overflow was not traced further,
 and the lane in sign-off stays lane run 10 with its routed repair
 (``runs/eco.rst``).
+
+12 Lane run 13: hold delay cells in the link strip
+==================================================
+
+Lane run 12 overflowed where lane run 10 did, in the link strip east of the
+FIFO macros. Its 26 edges lie in two rows of global-routing cells, at
+y = 84.4 um and from 92.3 to 94.1 um, beside and just above the read pins of
+``u_fifo/u_codes`` (80.1 to 92.4 um). Each edge is one wire over its
+capacity, which is 21 for most of them (M3 and M5 after the kit's 25%
+adjustment). The wires across these rows
+are the FIFO write data on its way to both macros, the FIFO read data,
+``entry_codes`` on its way down to ``u_decode``, and the gated clock trees of
+``u_decode`` and ``u_fifo``. Global routes of both tree databases with the
+same settings (4 threads, which gave each run's own count again) were
+compared by their guides: vertical wires cross the two boundaries of the
+upper row 1,822 times in lane run 10 and 1,858 times in lane run 12. Both runs fill these
+rows, and the count of overflowed edges there follows small changes of the
+tree.
+
+Lane run 12 does not carry more cells in the strip (238.5 um2 for
+x > 115 um and 80 < y < 97 um, against 235.8 um2) nor more wire (441,655 um
+against 442,740 um). Its tree moved wiring into the two rows. The feed of
+``u_fifo/u_codes`` runs from its tap on the spine at (50.2, 58.9) um to a
+repeater at (123.8, 93.2) um, and the feed of ``u_fifo/u_rows`` starts from
+its tap at (124.5, 84.5) um, one in each overflowed row. The repeater stays
+where the first choice of feed put it when the feed is chosen again, which
+gives the 108 um wire from the spine. The changed clock arrivals also moved
+the hold repair: 580 of its buffers stand in the strip between y = 60 and
+120 um, against 490 in lane run 10, 71 of them on inputs of ``u_decode``
+gates that had none before. Clock segments across the upper row rose from
+41 to 52, and the router dropped the spacing rule of two clock roots
+(GRT-0273), one round of 30 iterations each.
+
+The taps are not the whole cause. The same tree built without them
+overflowed 37 edges after four rounds, and lane run 12's tree without the
+clock roots' rule overflowed 32. Hold buffering is the largest share of the
+strip that the tree stage sets: two thirds of the hold buffers stand there
+(1,575 of 2,311 in lane run 12), because the platform bars the kit's delay
+cells with every other ``*xp*`` cell and the repair strings BUFx2 cells.
+``post_cts.tcl`` now frees the cells of ``HOLD_DELAY_CELLS`` (HB1xp67 to
+HB4xp67, LVT) for the tree stage's hold repair alone. The repair then
+inserted 1,732 HB4xp67, 1,110 of them in the strip and 360 between y = 60 and
+120 um, and global routing ended its first round with 10 overflowed edges.
+
+The 86 minutes of lane run 12 were one incremental route. ``repair_design``
+had passed about 3,000 of 36,228 nets when it inserted its first buffer (the
+legalization inside it counts 34,547 cells, one more than the tree stage
+left). The incremental route that followed ran on one thread for about 57
+minutes and stopped with GRT-0232. ``global_route -start_incremental`` sets
+``-allow_congestion`` from its own flags, so the routes during repair try to
+clear the overflow that the main route left. With lane run 10's 13 edges
+they did (2 left after the stage), and with 26 they did not. Passing
+``-allow_congestion`` at the start as well let the stage's repair finish in
+144 s, but left 84 overflowed edges after the stage (lane run 10's tree: 52
+in place of 2), so ``route_congestion.tcl`` was left as it is.
+
+The trials below were global routes alone (the flow's settings, no repair)
+on copies of lane run 12's placement, or of a tree database, with 4 threads.
+
+==============================  ===========  ========  ======  ==========  =============
+Tree                            Hold         Overflow  Rounds  Route       Setup, before
+                                buffers                        time        repair
+==============================  ===========  ========  ======  ==========  =============
+Lane run 10's database          2,619        13        1       480 s       -93.9 ps
+Lane run 12's database          2,311        26        3       1,221 s     -9.9 ps
+Committed hook without taps     2,850        37        4       1,583 s     -55.0 ps
+Lane run 12's, no clock rule    2,311        32        1       460 s       -197.1 ps
+Hold delay cells                1,732        10        1       462 s       -158.9 ps
+Delay cells, hold margin 20 ps  4,378        5         1       592 s       -176.9 ps
+==============================  ===========  ========  ======  ==========  =============
+
+Setup before repair depends on the detours of a few long nets, and the
+stage's repair brings it to the 30 ps margin. Lane run 13 then ran the
+committed flow from synthesis (the same netlist and placement as lane runs 10
+and 12, 4 threads) to the final stage. The following table sets it against
+the two earlier runs.
+
+==============================  ==================  ==================  ==================
+Figure                          Lane run 10         Lane run 12         Lane run 13
+==============================  ==================  ==================  ==================
+Hold buffers at the tree        2,619 BUFx2         2,311 BUFx2         1,732 HB4xp67
+Of these in the link strip      1,679               1,575               1,110
+Overflow, main route            13                  26                  10
+By layer                        M3 4, M4 1, M5 8    M3 9, M5 16, M6 1   M3 1, M5 8, M6 1
+Main route                      590 s, 1 round      1,536 s, 3 rounds   439 s, 1 round
+Repair at global route          725 s               stopped (GRT-0232)  304 s
+Setup after that repair         +30.0 ps            not reached         +30.1 ps
+Overflow after the stage        2                   not reached         1
+Global-route stage              25 min              86 min              16 min
+Router violations               0 (pass 7)          not reached         0 (pass 8)
+Detailed route                  36 min              not reached         60 min
+Setup, final report             +15.8 ps            not reached         +21.5 ps
+Hold, final report              -64.0 ps (516)      not reached         -85.8 ps (1,349)
+Standard-cell area, final       4,761 um2           not reached         4,741 um2
+==============================  ==================  ==================  ==================
+
+Lane run 10 used 8 threads at global route and detailed route, lane run 13
+four. The final-report figures are the flow's own, with both corners loaded.
+The router went from 16,977 violations after its first pass to 2,732,
+2,289, 97, 10, 8, 8 and 0.
+
+Hold came out worse. The tree stage repairs hold on placement parasitics
+with a 10 ps margin. With global-route parasitics, before the stage's
+repair, 2,069 endpoints failed hold against 1,430 for lane run 10's tree and
+277 for lane run 12's, and after routing the final report counts 1,349
+against 516. The worst path runs from the port register ``dn_data_q[9]`` to
+``u_link/bucket[9]`` (-85.8 ps at FF), whose clock comes through the port
+subtree and its tap. The cause was not traced; one HB4xp67 may leave less
+surplus over the margin than the string of BUFx2 cells that it replaces.
+These misses fall to the routed repair, as lane run 10's did
+(``runs/eco.rst``). A tree stage with the delay cells and a 20 ps hold margin
+(last row of the trials) inserted 4,378 of them, left 1,257 endpoints
+failing hold at global route and overflowed 5 edges. It was not taken
+further than the route alone and is not in the flow.
+
+Commands: lane run 13 is ``make -f $FLOW_HOME/Makefile
+DESIGN_CONFIG=flow/mvs_lane/config.mk WORK_HOME=build/lane_repro
+FLOW_VARIANT=run13 NUM_CORES=4 finish``, which is what
+``scripts/flow_stage.sh mvs_lane finish`` runs with its own work folder. The
+trials used the same call with ``do-cts`` and ``do-5_1_grt`` on copied
+databases, with ``POST_GLOBAL_ROUTE_TCL`` left empty for the routes alone.
+
+Not checked: no ``signoff run`` was made on lane run 13, so sign-off hold
+at FF, the slew of the HB4xp67 cells and the drop are not read, and the
+routed repair was not run on it. The kit update bans no LVT delay cell, but
+the ECO was not run on this database, and the lane's views and the top were
+not rebuilt. The repeater of a macro feed that is
+chosen again stays where the first choice put it; this was found and not
+changed. The strip stays about as full as before, and a later change of the
+tree can tip it again. The top's configuration points to its own clock-tree
+hooks and does not read ``post_cts.tcl``. It still reads
+``route_congestion.tcl`` and ``grt_repair.tcl``, which were not changed.

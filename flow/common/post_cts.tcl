@@ -617,7 +617,19 @@ estimate_parasitics -placement
 report_clock_skew
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
+
+# The platform bars every *xp* cell, its delay cells too, so hold repair
+# strings plain buffers where one delay cell would do. The delay cells named
+# in HOLD_DELAY_CELLS are freed for this repair alone.
+set hold_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set hold_cells [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell}]]
+    unset_dont_use $hold_cells
+}
 repair_timing_helper
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+}
 
 detailed_placement
 check_placement -verbose

@@ -112,6 +112,12 @@ export PRE_CTS_TCL            = $(REPO_DIR)/flow/common/pre_cts.tcl
 export SRAM_CLOCK_LEAD_PS     = 40
 export POST_CTS_TCL           = $(REPO_DIR)/flow/common/post_cts.tcl
 export PORT_SUBTREE_CLOCKS    = clk
+# Hold repair at the tree stage may use the LVT delay cells. With BUFx2 alone
+# it put 1,575 of 2,311 hold buffers in the link strip, where global routing
+# overflowed 26 edges (lane run 12). With HB4xp67 it put 1,110 of 1,732
+# there, and 10 edges overflowed (lane run 13).
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+                                HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # =============================================================================
 # Global route
