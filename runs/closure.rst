@@ -266,7 +266,7 @@ copy of the final database with the committed script applied again was given
 to ``--only grid,power,ir`` (Section 8).
 
 8 The top's drop with the west-window grid mended
-================================================
+=================================================
 
 The committed ``pdn_west.tcl`` was applied again to a copy of top run 16's
 final database, which removed the 16 strap-end pins and the M5 pieces with

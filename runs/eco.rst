@@ -84,23 +84,23 @@ routed result repairs on its own extraction, with a hold margin of 5 ps.
 The sign-off runs give the following figures (worst over both modes, setup
 at SS, hold at FF). Lane run 10 is the frozen flow's database.
 
-===========================  ==========  ==========  ===========
-Figure                       Lane run 10 Repair, 1   Kit ECO, 1
-===========================  ==========  ==========  ===========
-Kit                          installed   installed   derived
-Setup SS (ps)                +15.8       -99.3       -63.9
-Setup TT (ps)                +179.7      -22.1       +22.2
-Hold FF (ps)                 -71.8       +0.1        +2.2
-Hold endpoints missing       428         0           0
-Slew pins over, SS           13          19          37
-Capacitance pins over        0           0           0
-Clocks                       pass        pass        not run
-Routing                      pass        pass        not run
-Frozen                       -           pass (1)    fail (2)
-Cells added                  -           2,528       2,622
-Cells resized or swapped     -           4           27 + 76
-Nets routed again            -           4,752       4,958
-===========================  ==========  ==========  ===========
+========================  ===========  =========  ==========
+Figure                    Lane run 10  Repair, 1  Kit ECO, 1
+========================  ===========  =========  ==========
+Kit                       installed    installed  derived
+Setup SS (ps)             +15.8        -99.3      -63.9
+Setup TT (ps)             +179.7       -22.1      +22.2
+Hold FF (ps)              -71.8        +0.1       +2.2
+Hold endpoints missing    428          0          0
+Slew pins over, SS        13           19         37
+Capacitance pins over     0            0          0
+Clocks                    pass         pass       not run
+Routing                   pass         pass       not run
+Frozen                    -            pass (1)   fail (2)
+Cells added               -            2,528      2,622
+Cells resized or swapped  -            4          27 + 76
+Nets routed again         -            4,752      4,958
+========================  ===========  =========  ==========
 
 (1) ``[frozen]`` of ``signoff/mvs_lane_eco.toml`` on the installed kit,
 against lane run 10 (``--only frozen``).
@@ -126,25 +126,25 @@ nets again, with no DRT-1231, in 31 minutes (37 for each whole run):
 
 The sign-off figures after the second round follow, worst over both modes.
 
-===========================  ==========  ==========  ===========
-Figure                       Lane run 10 Repair, 2   Kit ECO, 2
-===========================  ==========  ==========  ===========
-Kit                          installed   installed   derived
-Setup SS (ps)                +15.8       +17.9       +10.7
-Setup TT (ps)                +179.7      +88.3       +80.5
-Hold SS (ps)                 -3.5        +16.8       +14.0
-Hold TT (ps)                 -42.5       +16.2       +16.1
-Hold FF (ps)                 -71.8       +2.5        +4.8
-Slew pins over, SS / TT / FF 13/2/1      10/5/7      27/17/24
-Capacitance pins over        0           0           0
-Clocks                       pass        pass        not run
-Routing                      pass        pass        not run
-Frozen                       -           not run     fail (logic)
-Banned instances             76          -           0
-Cells added                  -           2,545       2,658
-Cells resized                -           16          103 (76 swaps)
-Nets routed again            -           4,804       5,492
-===========================  ==========  ==========  ===========
+============================  ===========  =========  ==============
+Figure                        Lane run 10  Repair, 2  Kit ECO, 2
+============================  ===========  =========  ==============
+Kit                           installed    installed  derived
+Setup SS (ps)                 +15.8        +17.9      +10.7
+Setup TT (ps)                 +179.7       +88.3      +80.5
+Hold SS (ps)                  -3.5         +16.8      +14.0
+Hold TT (ps)                  -42.5        +16.2      +16.1
+Hold FF (ps)                  -71.8        +2.5       +4.8
+Slew pins over, SS / TT / FF  13/2/1       10/5/7     27/17/24
+Capacitance pins over         0            0          0
+Clocks                        pass         pass       not run
+Routing                       pass         pass       not run
+Frozen                        -            not run    fail (logic)
+Banned instances              76           -          0
+Cells added                   -            2,545      2,658
+Cells resized                 -            16         103 (76 swaps)
+Nets routed again             -            4,804      5,492
+============================  ===========  =========  ==============
 
 The verdicts were ``SIGNOFF FAIL mvs_lane_repair2 ... failed: electrical``
 and ``SIGNOFF FAIL mvs_lane_eco ... failed: frozen, electrical``. The kit
@@ -196,15 +196,15 @@ nets again in 28 and 26 minutes with no router violation.
 The following table gives sign-off's figures after each round, worst over
 both modes.
 
-===========================  ==========  ==========  ==========
-Figure                       Round 2     Round 3     Round 4
-===========================  ==========  ==========  ==========
-Setup SS (ps)                +17.9       +17.6       +17.9
-Hold FF (ps)                 +2.5        +2.5        +3.0
-Slew pins over, SS           10          2           0
-Slew pins over, FF           7           5           3
-Worst slew (ps)              590.8       379.9       321.3 (FF)
-===========================  ==========  ==========  ==========
+==================  =======  =======  ==========
+Figure              Round 2  Round 3  Round 4
+==================  =======  =======  ==========
+Setup SS (ps)       +17.9    +17.6    +17.9
+Hold FF (ps)        +2.5     +2.5     +3.0
+Slew pins over, SS  10       2        0
+Slew pins over, FF  7        5        3
+Worst slew (ps)     590.8    379.9    321.3 (FF)
+==================  =======  =======  ==========
 
 The three pins left after round 4 are clock-buffer inputs at FF
 (``clkbuf_leaf_36_clk_regs/A`` at 321.3 ps), on tree nets whose BUFx12
@@ -324,31 +324,31 @@ net and added two hold buffers. It routed 8 nets again in 16 minutes with
 no router violation (23 minutes for the whole run, six threads). The table
 gives the routed wire of ``clknet_3_5_0_clk_regs`` by layer, from the DEF.
 
-==============  =====  =====  =====  =====  =====  ======
-Route           M2     M3     M4     M5     M6     Total
-==============  =====  =====  =====  =====  =====  ======
-Round 4         0.8    41.1   74.9   33.1   21.1   171.0
-Trial, BUFx24   2.9    54.9   87.6   21.2   8.4    175.0
-Round 5         0.7    1.7    91.4   71.8   12.6   178.2
-==============  =====  =====  =====  =====  =====  ======
+=============  ===  ====  ====  ====  ====  =====
+Route          M2   M3    M4    M5    M6    Total
+=============  ===  ====  ====  ====  ====  =====
+Round 4        0.8  41.1  74.9  33.1  21.1  171.0
+Trial, BUFx24  2.9  54.9  87.6  21.2  8.4   175.0
+Round 5        0.7  1.7   91.4  71.8  12.6  178.2
+=============  ===  ====  ====  ====  ====  =====
 
 The sign-off figures follow, worst over both modes. The trial's figures come
 from the repair's own timing, which equals sign-off's on round 4's database
 since the change above. The trial was not given to sign-off.
 
-=============================  ===========  ============  ===========
-Figure                         Round 4      Trial, x24    Round 5
-=============================  ===========  ============  ===========
-Setup SS (ps)                  +17.9        -4.6          +18.6
-Hold FF (ps)                   +3.0         +5.1          +5.5
-Slew pins over, FF             3            14            0
-Worst slew (ps)                321.3 (FF)   339.9         288.9 (FF)
-Port skew, SS (ps)             40.8         -             40.2
-Clock slew, TT (ps)            41.4         -             41.4
-IR drop VDD / VSS (%)          0.487/0.435  -             0.487/0.435
-Cells resized / added          -            2 / 18        1 / 3
-Nets routed again              -            38            8
-=============================  ===========  ============  ===========
+=====================  ===========  ==========  ===========
+Figure                 Round 4      Trial, x24  Round 5
+=====================  ===========  ==========  ===========
+Setup SS (ps)          +17.9        -4.6        +18.6
+Hold FF (ps)           +3.0         +5.1        +5.5
+Slew pins over, FF     3            14          0
+Worst slew (ps)        321.3 (FF)   339.9       288.9 (FF)
+Port skew, SS (ps)     40.8         -           40.2
+Clock slew, TT (ps)    41.4         -           41.4
+IR drop VDD / VSS (%)  0.487/0.435  -           0.487/0.435
+Cells resized / added  -            2 / 18      1 / 3
+Nets routed again      -            38          8
+=====================  ===========  ==========  ===========
 
 Round 5 was judged with a copy of ``signoff/mvs_lane.toml`` pointing at its
 output. ``slack``, ``electrical``, ``clocks`` and ``routing`` passed, and
@@ -400,34 +400,34 @@ instances counted, all swapped back). The instance changes, as
 figures count 90 resized cells in both runs (swaps and sizes together) and
 6 moved.
 
-==================  ====================  ==============================
-Change              Hold margin 10 ps     Hold margin 5 ps
-==================  ====================  ==============================
-Swapped             82                    82 (39 BUFx2, 43 INVx1 to LVT)
-Resized             20                    20
-Added               160 (139 BUFx2)       34 (13 BUFx2, 15 BUFx3)
-Removed, moved      0                     0
-Rewired             1                     1 (``u_mac/_23469_``)
-Nets routed again   372                   121
-==================  ====================  ==============================
+=================  =================  ==============================
+Change             Hold margin 10 ps  Hold margin 5 ps
+=================  =================  ==============================
+Swapped            82                 82 (39 BUFx2, 43 INVx1 to LVT)
+Resized            20                 20
+Added              160 (139 BUFx2)    34 (13 BUFx2, 15 BUFx3)
+Removed, moved     0                  0
+Rewired            1                  1 (``u_mac/_23469_``)
+Nets routed again  372                121
+=================  =================  ==============================
 
 The sign-off figures of ``signoff/mvs_lane_eco.toml`` follow, worst over
 both modes, against the lane of Section 10 on the installed kit.
 
-=============================  ===========  ===========  ===========
-Figure                         Lane         ECO, 10 ps   ECO, 5 ps
-=============================  ===========  ===========  ===========
-Kit                            installed    derived      derived
-Setup SS (ps)                  +18.6        +11.2        +11.2
-Hold FF (ps)                   +5.5         +7.6         +3.2
-Worst slew, FF (ps)            288.9        306.1        306.1
-Port skew, SS (ps)             40.2         43.5         43.6
-IR drop VDD (%)                0.487        0.507        0.502
-IR drop VSS (%)                0.435        0.445        0.445
-Power (mW)                     47.56        48.03        48.02
-Frozen                         -            pass         pass
-Verdict                        PASS         FAIL         FAIL
-=============================  ===========  ===========  ===========
+===================  =========  ==========  =========
+Figure               Lane       ECO, 10 ps  ECO, 5 ps
+===================  =========  ==========  =========
+Kit                  installed  derived     derived
+Setup SS (ps)        +18.6      +11.2       +11.2
+Hold FF (ps)         +5.5       +7.6        +3.2
+Worst slew, FF (ps)  288.9      306.1       306.1
+Port skew, SS (ps)   40.2       43.5        43.6
+IR drop VDD (%)      0.487      0.507       0.502
+IR drop VSS (%)      0.435      0.445       0.445
+Power (mW)           47.56      48.03       48.02
+Frozen               -          pass        pass
+Verdict              PASS       FAIL        FAIL
+===================  =========  ==========  =========
 
 Both ECO results fail on static IR drop at VDD and on ``record``, which
 has no row for ``mvs_lane_eco`` because no run of it has been recorded.
