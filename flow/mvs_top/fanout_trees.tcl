@@ -245,13 +245,13 @@ foreach inst [$fanout_block getInsts] {
             set top [fanout_tree $cluster $levels]
             fanout_join [[$first findITerm Y] getNet] $driver_x $driver_y $top
         }
-        utl::info FLW 941 "[$inst getName]: [llength $::fanout_sinks] sinks up to\
+        utl::info FLW 944 "[$inst getName]: [llength $::fanout_sinks] sinks up to\
             $::fanout_depth buffers deep through [llength $::fanout_buffers] buffers,\
             now in [llength $clusters] clusters of [lmap cluster $clusters {llength $cluster}] sinks."
         incr rebuilt
     }
 }
-utl::info FLW 942 "Rebuilt $rebuilt wide buffer trees."
+utl::info FLW 945 "Rebuilt $rebuilt wide buffer trees."
 
 if {$rebuilt > 0} {
     global_connect

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Skid enable copies beside their logic, then scan
+# global_place.tcl  Skid enables placed, supply pins cleared, then scan
 # -----------------------------------------------------------------------------
 
 # The placer drew each skid enable copy toward its clock gate in a west
@@ -25,5 +25,30 @@ foreach window {north mid south} {
   $inst setLocation {*}[$driver getLocation]
   utl::info FLW 943 "[$inst getName] moved to [$driver getName]."
 }
+
+# Supply pins off the signal layers
+# The pin placer gave VDD and VSS a pin each on M4 at the south-east corner,
+# which nothing joins to the grid, so the final report's drop analysis
+# stopped (PSM-0069) and sign-off found both rails in pieces (top run 19b).
+# The supplies keep only their M9 pins.
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set signal_layer 0
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] ne "M9"} {
+          set signal_layer 1
+        }
+      }
+      if {$signal_layer} {
+        odb::dbBPin_destroy $bpin
+        incr removed
+      }
+    }
+  }
+}
+utl::info FLW 947 "Removed $removed supply pins off M9."
 
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]

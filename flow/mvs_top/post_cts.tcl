@@ -797,7 +797,7 @@ if {[info exists ::env(CLOCK_LATE_REGISTERS)]} {
             insert_ahead $block $pin $delay_master "late_[$inst getId]_$count"
             estimate_parasitics -placement
         }
-        utl::info FLW 940 "[$inst getName]: clock at [format %.0f $start] ps, now\
+        utl::info FLW 946 "[$inst getName]: clock at [format %.0f $start] ps, now\
             [format %.0f [get_property [get_pins $name] arrival_max_rise]] ps, aim [format %.0f $aim] ps."
     }
     global_connect
