@@ -76,7 +76,7 @@ handoff-frozen:
 # =============================================================================
 
 eco-lane:
-	ECO_KIT=derived eco/eco.sh mvs_lane $(LANE_REPAIR)/6_final.odb build/eco/mvs_lane
+	ECO_KIT=derived ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane $(LANE_REPAIR)/6_final.odb build/eco/mvs_lane
 
 eco-top:
 	ECO_KIT=derived LANE_ECO_VIEWS=build/eco/mvs_lane/views eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/eco/mvs_top

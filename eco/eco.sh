@@ -9,7 +9,8 @@
 # OUT defaults to build/eco/LEVEL (derived) or build/eco/LEVEL_repair. The top
 # reads the lane's views from LANE_ECO_VIEWS (default build/eco/mvs_lane/views).
 # ECO_SDC replaces the level's SDC. ECO_FROM=route starts again at the detailed
-# route of a repaired database already in OUT.
+# route of a repaired database already in OUT. ECO_RAIL_END_CELLS names cells
+# that eco/eco.tcl moves off the unstrapped ends of their rows (empty for none).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -58,6 +59,15 @@ if [ $level = mvs_lane ]; then
     for corner in SS TT FF; do
         export ECO_MACRO_LIBS_$corner="$kit_views/fakeram7_64x256.lib"
     done
+
+    # With the updated kit, the lane's worst static drop on VDD lies at two
+    # row ends, each set by one driver: a clock repeater beside u_fifo/u_rows
+    # (52 uA) and a data buffer at the east edge (20 uA). They are named,
+    # because the ECO's power estimate has no workload activity and puts other
+    # row-end buffers at twice their sign-off power.
+    if [ $kit_name = derived ]; then
+        export ECO_RAIL_END_CELLS=${ECO_RAIL_END_CELLS-"wire4762 u_decode/place4558"}
+    fi
 else
     lane_views=${LANE_ECO_VIEWS:-build/eco/mvs_lane/views}
     for view in mvs_lane.lef mvs_lane.gds mvs_lane_slow.lib mvs_lane_typical.lib mvs_lane_fast.lib; do

@@ -229,6 +229,61 @@ step "setup repaired"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 step "hold repaired"
 
+# =============================================================================
+# Rail ends
+# =============================================================================
+
+# Beyond the outermost M5 strap of a row, a cell's supply current runs along
+# the thin M1 and M2 rails and down a single via stack. Each cell of
+# ECO_RAIL_END_CELLS is centred on the VDD strap nearest to it in its own
+# row, and detailed placement then finds it a legal site there.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+
+set rail_moves {}
+set rail_names [expr {[info exists ::env(ECO_RAIL_END_CELLS)] ? $::env(ECO_RAIL_END_CELLS) : ""}]
+foreach name $rail_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        fail "no instance $name of ECO_RAIL_END_CELLS"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_box ""
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {$x >= [$bounds xMin] && $x <= [$bounds xMax] && $y >= [$bounds yMin] && $y <= [$bounds yMax]} {
+            set row_box $bounds
+            break
+        }
+    }
+    if {$row_box eq ""} {
+        fail "$name lies in no row"
+    }
+    set target ""
+    foreach strap $straps {
+        lassign $strap strap_x low high
+        if {$strap_x < [$row_box xMin] || $strap_x > [$row_box xMax] || $low > $y || $high < $y} continue
+        if {$target eq "" || abs($strap_x - $x) < abs($target - $x)} {
+            set target $strap_x
+        }
+    }
+    if {$target eq ""} {
+        fail "no VDD strap crosses the row of $name"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$target - [[$inst getMaster] getWidth] / 2}] [$box yMin]
+    dict set rail_moves $name [list $x $y $target]
+}
+step "[dict size $rail_moves] cells moved to the strap of their row end"
+
 # Resized cells are unlocked. New cells come placed, never locked.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -245,6 +300,16 @@ foreach inst [$block getInsts] {
     }
 }
 check_placement
+
+dict for {name place} $rail_moves {
+    lassign $place x y target
+    set box [[$block findInst $name] getBBox]
+    step [format "%s from (%.3f, %.3f) to (%.3f, %.3f), %.3f um from the strap at x = %.3f" $name \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $target)}]] [ord::dbu_to_microns $target]]
+}
 
 # The resizer leaves its new cells without VDD and VSS.
 global_connect

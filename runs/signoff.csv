@@ -12,6 +12,19 @@ mvs_lane,setup_slack_ns,0.01861
 mvs_lane,synth_cells,32474
 mvs_lane,timed_endpoints,22026
 mvs_lane,wire_length_um,386479
+mvs_lane_eco,bench_survivor_cycles,2048
+mvs_lane_eco,cell_area_um2,4898.02
+mvs_lane_eco,core_area_um2,18544.7
+mvs_lane_eco,die_area_um2,18678.7
+mvs_lane_eco,excepted_endpoints,0
+mvs_lane_eco,exceptions,1
+mvs_lane_eco,hold_slack_ns,0.004775
+mvs_lane_eco,period_ns,0.909
+mvs_lane_eco,power_mw,48.0174
+mvs_lane_eco,setup_slack_ns,0.011238
+mvs_lane_eco,synth_cells,32474
+mvs_lane_eco,timed_endpoints,22026
+mvs_lane_eco,wire_length_um,386408
 mvs_top,bench_decision_cycles,8
 mvs_top,bench_prune_cycles_per_ktoken,1000
 mvs_top,bench_survivor_cycles,2048

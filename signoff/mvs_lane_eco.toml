@@ -41,10 +41,13 @@ rcx  = "build/kit_update/derived/rcx_patterns.rules"
 
 # The ECO starts from the closed database. Every grid layer of the lane (M1,
 # M2, M5 and M6) also carries signal wires that the ECO reroutes, so no
-# layer is held.
+# layer is held. The clock repeater wire4762 keeps its master and nets, and
+# is moved 1.4 um from the end of its row onto the M5 strap, because its
+# 52 uA along the M1 rail set the lane's static drop on VDD.
 [frozen]
 start  = "$start"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["wire4762"]
 reason = "the kit update is taken by sizing, buffering and Vt swaps on the routed lane, whose pins and outline the top already uses"
 
 # Link budgets: each side of the boundary is registered and takes 40% of the
