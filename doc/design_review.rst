@@ -275,7 +275,7 @@ run 14, and their status is that of lane run 10 and top run 16
        their own, fed at the mean of the other registers, with at most one
        gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``).
      - clocks (port skew) and slack at both levels
-     - lane passed, 39.4 ps (lane run 10, was 64.7 ps); top open, 174.9 ps on 6 of 665 port registers at SS, all link registers of the late u_lane2 (top run 16, was 104.2 ps on 196); the document port registers now pass
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 274.9 ps at SS on 99 of 665 port registers, the south skid window's registers late below their gate's long feed (top run 19b; top run 16: 174.9 ps on 6, the link registers of a late lane, which now pass)
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -285,7 +285,7 @@ run 14, and their status is that of lane run 10 and top run 16
        no register can hold it a cycle ahead. The skid register keeps three
        gates (R39).
      - setup at SS at the top
-     - open: -125.6 ps at SS on the skid enable copies (top run 16, was -149.8 ps on the port gate's enable); with the copies moved onto their data driver, -110.9 ps after repair at the tree stage of top run 17, which did not go on
+     - open: -126.1 ps at SS on 214 endpoints, the document port registers' input and load-enable paths (top run 19b, with the skid enables clocked 35 ps late and the load-enable tree rebuilt; top run 16: -125.6 ps on the skid enable copies, was -149.8 ps on the port gate's enable)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -294,7 +294,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - Macro and lane feeds are repeated every 70 um from a tap beside their
        driver, and gate cloning is off at both levels.
      - clocks (slew) at the top
-     - open: 154.7 ps at TT on 22 clock pins, link registers of u_lane2 (top run 16, was 296.1 ps on 102)
+     - open: 87.4 ps at TT on 1 of 7,068 clock pins (top run 19b, with the top's own trunk and hung gates; top run 16: 154.7 ps on 22, was 296.1 ps on 102)
    * - R28
      - The top drops 4.10% (VSS) and 3.55% (VDD) against 2.0%, worst at
        ``u_lane3``.
@@ -307,7 +307,7 @@ run 14, and their status is that of lane run 10 and top run 16
        The bump grid covers the die to within half a pitch of each edge for
        both rails (before: VSS 65 um from the east edge).
      - ir at the top and the IR sum
-     - open: VSS 2.05% and VDD 1.93% on top run 16 with the west-window grid mended (``runs/closure.rst``, Section 8); M7 at 5.4 um and M8 and M9 at 1.7 um are in the flow (top run 17), whose drop was not read since it was not routed
+     - open: VDD 1.31% and VSS 1.51% with M7 at 5.4 um and M8 and M9 at 1.7 um (top run 19b, read on a copy without the two stray M4 supply pins, which the flow now removes; its own run has the rails cut at those pins); sum with the lane 1.80% and 1.95% (top run 16: VSS 2.05%, VDD 1.93%)
    * - R29
      - The router was stopped after 16 (lane) and 12 (top) passes with 61
        and 13 violations, in the lane's pin corner, at the top's north-west
@@ -316,7 +316,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - Hot spots removed at their cause (R35, R37, the lane's link strip);
        the pass limit (40 and 30) only guards the run time.
      - routing and lvs at both levels
-     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top open, 12 violations and no short (top run 16, was 11 and 1): the six M6 markers lay on the strap-end supply pins that ``pdn_west.tcl`` now removes, and stacked SRAMs are now 0.54 um apart for the six M4 markers, neither yet routed
+     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations after 9 passes (top run 19b, was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS has 2 open nets, VDD and VSS at two stray M4 pins (top run 16: 1,122 at the lanes' pins)
    * - R30
      - Slew misses on 52 (lane) and 136 (top) pins: repair buffers from
        placement drive wires that global routing lengthened.
@@ -327,7 +327,7 @@ run 14, and their status is that of lane run 10 and top run 16
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - open: lane 3 clock pins at FF 1.3 ps over the limit after four rounds of the routed repair, with every other check of its whole run passing (lane run 10 repaired, ``runs/eco.rst``; was 52 in lane run 7); top 20 (was 136, top run 16), the routed repair not yet run at the top
+     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 20 (was 136, top run 16), the routed repair not yet run at the top
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
@@ -389,7 +389,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - high
      - As R28: M7 is kept, M8 and M9 are doubled.
      - ir at the top and the IR sum
-     - open: VSS 2.05% and VDD 1.93% on top run 16 with the west-window grid mended (``runs/closure.rst``, Section 8); M7 at 5.4 um and M8 and M9 at 1.7 um are in the flow (top run 17), whose drop was not read since it was not routed
+     - open: VDD 1.31% and VSS 1.51% with M7 at 5.4 um and M8 and M9 at 1.7 um (top run 19b, read on a copy without the two stray M4 supply pins, which the flow now removes; its own run has the rails cut at those pins); sum with the lane 1.80% and 1.95% (top run 16: VSS 2.05%, VDD 1.93%)
    * - R39
      - One document-port gate cannot sit beside registers in three windows
        267 um apart.
@@ -399,4 +399,4 @@ run 14, and their status is that of lane run 10 and top run 16
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -125.6 ps at SS on the skid enable copies (top run 16, was -149.8 ps on the port gate's enable); with the copies moved onto their data driver, -110.9 ps after repair at the tree stage of top run 17, which did not go on
+     - open: -126.1 ps at SS on 214 endpoints, the document port registers' input and load-enable paths (top run 19b, with the skid enables clocked 35 ps late and the load-enable tree rebuilt; top run 16: -125.6 ps on the skid enable copies, was -149.8 ps on the port gate's enable)

@@ -50,6 +50,7 @@ lane run 10  repair round 5  +18.6       0         +5.5       -          0      
 top run 18   global route    -185.4      -11,467   not read   0          -       not read   closure.rst
 top run 19   global route    -181.8 (4)  -12,790   not read   0          -       not read   closure.rst
 top run 19b  global route    -133.3      -3,863    not read   0          -       not read   closure.rst
+top run 19b  sign-off        -126.1      -10,400   -122.8     0          0       6,098 um2  closure.rst
 lane run 13  global route    +30.1       0         not read   10         -       not read   closure.rst
 lane run 13  detailed route  +21.5       0         -85.8      10         0       4,741 um2  closure.rst
 ===========  ==============  ==========  ========  =========  =========  ======  =========  ==================
@@ -85,6 +86,6 @@ runs are in ``bench.rst``, and the cell counts at synthesis in
 
 The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
 (top run 5) show the placed levels, and ``mvs_lane_routed.png`` (lane run 10)
-and ``mvs_top_routed.png`` (top run 16, with the lanes' layout merged) the
+and ``mvs_top_routed.png`` (top run 19b, with the lanes' layout merged) the
 routed ones, drawn from their GDS by ``scripts/layout_picture.py``
 (``make pictures``).

@@ -527,3 +527,134 @@ changed. The strip stays about as full as before, and a later change of the
 tree can tip it again. The top's configuration points to its own clock-tree
 hooks and does not read ``post_cts.tcl``. It still reads
 ``route_congestion.tcl`` and ``grt_repair.tcl``, which were not changed.
+
+13 Top runs 18 and 19: a clock tree of the top's own
+====================================================
+
+Top runs 18, 19 and 19b start from top run 17's placement and read the
+repaired lane's views (four repair rounds, written one corner a session;
+mean register arrival 309.9, 243.1 and 204.4 ps at SS, TT and FF). They
+replace the tree builder's handling of the top's clock with the top's own
+hooks (``flow/mvs_top/pre_cts.tcl``, ``post_cts.tcl``):
+
+- the ``clk`` port feeds a trunk of BUFx12 repeated every 60 um, from the
+  first row past the lane channel to the centre of the registers, and the
+  tree builder works below the trunk's end (``-clk_nets``);
+- the 14 clock gates are taken off the tree before it is built; their nets
+  get trees of their own, and each gate is hung after the tree on the net
+  that puts its registers at the free registers' mean, re-aimed in both
+  directions;
+- the lanes, SRAMs and port-register groups are fed as before, and a last
+  pass trims every group that is still early against the mean of all
+  registers, since each tap added after the aims loads the tree.
+
+Two tree trials on top run 17's placement (stopped before repair, written
+as ``4_1_trial.odb``) found the first trunk buffers pulled 130 um up the
+west edge by the legalizer, because the lane channel has no rows (a 170 ps
+wire), and the trunk now starts past the channel. The last trial, read one
+corner a session with placement parasitics, gave the following arrivals.
+
+=====================================  ============  ============
+Clock arrival, ps                      SS            FF
+=====================================  ============  ============
+Free registers (2,347), mean           675.0         408.1
+Lanes' registers (pin + view's mean)   647 to 665    411 to 420
+Gated groups, means                    651 to 700    391 to 424
+Skid window registers, means           719 / 727     456 / 460
+SRAM clock pins                        620 to 688    378 to 426
+=====================================  ============  ============
+
+Top run 17 had the lanes about 150 ps early at FF; here they lie 10 to 28
+ps before the top's registers at SS and 1 to 10 ps after at FF. The lanes
+are aimed 15 ps early at SS for that reason.
+
+Top run 18 took this tree through the tree stage and global route. Hold
+repair inserted 4,221 buffers (top run 16: 4,032; top run 17: 8,403), and
+detailed placement legalized them. Global routing ended with no overflow,
+and its setup repair stopped at -185.4 ps (TNS -11.47 ns, 287 endpoints),
+nearly all on the document port registers ``port_q``. Their load enable
+reaches 288 register muxes in the three windows, and placement and repair
+had grown its tree to 139 buffers, the sinks 3 to 22 buffers deep, about
+600 ps from the enable's gate to the muxes:
+
+.. code-block:: text
+
+   u_doc_in/_3042_/Y (OR5x1)            1090.0
+   u_doc_in/rebuffer20063/Y ... 15171/Y  1267.2   nine BUFx6f in a row
+   u_doc_in/wire14778/Y (BUFx16f)       1397.8
+   ...
+   u_doc_in/port_q[226]$_DFFE_PP_/D     1764.3   slack -233.9 (global-route parasitics, SS)
+
+Every input path is timed against a reference register at the mean with
+the derates on both clock paths and no reconvergence credit, which costs
+about 80 ps at SS with this tree's 650 ps latency (the lanes set it: their
+registers sit 310 ps below their clock pin).
+
+Top run 19 added two changes at the tree stage: the skid enable and ready
+registers clocked 35 ps past the mean (``CLOCK_LATE_REGISTERS``; their own
+paths have 130 to 580 ps to spare), and port-group leaves wider than 80 um
+split once more, after one south skid register had a 300 ps clock slew at
+its leaf. Top run 19b added, before global routing, a hook that takes down
+any buffer tree of 100 sinks or more that is 8 buffers deep or deeper and
+builds it again (``flow/mvs_top/fanout_trees.tcl``): one cluster for each
+window, a tree by bisection in each with its nodes on sinks, and repeaters
+along the L-shaped path that keeps more of them on rows. A first version
+with nodes at the sinks' centres put them over the lanes, where the
+legalizer moved them up to 150 um (WNS -1.36 ns), and ``repair_design
+-buffer_gain`` crashed in its early sizing round.
+
+======================================  ============  ============  ============
+Global route, SS                        Top run 18    Top run 19    Top run 19b
+======================================  ============  ============  ============
+WNS before the stage's repair (ps)      not read      -181.8        -133.3
+TNS before the stage's repair (ns)      not read      -12.79        -7.21
+WNS after repair (ps)                   -185.4        stopped       -133.3
+TNS after repair (ns)                   -11.47        stopped       -3.86
+Violating endpoints after repair        287           stopped       285
+Overflow                                0             0             0
+======================================  ============  ============  ============
+
+The worst path of top run 19b is a middle-window input, ``doc_data[257]``
+to ``port_q[257]``: 124 ps from the pin across the 147 um channel between
+the west lanes (it has no rows), four wire buffers, and a mux whose two
+gates lie 90 um apart.
+
+Top run 19b was routed with 0 violations after 9 passes (73 minutes, eight
+threads; top run 16 stopped at 12 after 30). The flow's final report then
+stopped on ``PSM-0069``: the pin placer had given VDD and VSS one pin each
+on M4 at the south-east corner (3_2_place_iop), which nothing joins to the
+grid. The GDS was merged without the report, and the whole sign-off run
+read the final database as it is. The global-placement hook now removes
+supply pins off M9; a copy of the final database without the two pins was
+read by grid and ir alone.
+
+====================================  ===================  ===================
+Sign-off figure                       Top run 16           Top run 19b
+====================================  ===================  ===================
+Setup, SS (ps)                        -125.6 (192)         -126.1 (214)
+Hold, SS / TT / FF (ps)               -277.2 / -248.9 /    -97.6 / -115.3 /
+                                      -231.6               -122.8
+Hold endpoints missing at FF          870                  678
+Port skew at SS (ps)                  174.9 (6)            274.9 (99)
+Clock slew at TT (ps)                 154.7 (22 pins)      87.4 (1 pin)
+Slew pins over 320 ps at SS           20                   22
+Router violations                     12                   0
+LVS open nets                         1,122                2
+IR drop VDD / VSS                     no figure            1.31% / 1.51% (1)
+====================================  ===================  ===================
+
+(1) On the copy without the two M4 supply pins; grid and ir pass there.
+
+The setup misses are the document port registers: inputs from the middle
+window (147 um of channel without rows, then four wire buffers) and the
+load enable from the dispatch logic, each with about 80 ps of derate on the
+clock paths. The hold misses are scan-in pins inside the port groups, whose
+leaves the routed wires put apart, and the routed repair, which closed the
+lane's hold, has not been run at the top. The port skew comes from the
+south skid window: its 128 registers hang three repeaters, their gate and a
+subtree below the root delay, and arrive up to 275 ps after the mean at
+SS, where the tree trial read 90 ps; the routed wires along the margin are
+slower than the placement estimate. The worst slew pin (682.8 ps) is a
+port group's trim buffer fed from a tap more than 60 um away: the hook
+repeats the feeds of macros and gates but not those of port groups. These
+two are the next changes to the tree hooks.

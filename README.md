@@ -12,7 +12,7 @@ and a 100 MHz register ring carries the settings.
 
 ![Routed top level](runs/mvs_top_routed_small.png)
 
-The routed top with the lanes' layout merged (top run 16): four
+The routed top with the lanes' layout merged (top run 19b): four
 lanes two a side of the spine, the score banks and staging macros in two
 tiers, the core logic in the central column.
 
@@ -39,78 +39,64 @@ are in `runs/`.
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
-| Top global route | no overflow | 0 | top runs 10 to 14 |
-| Setup at SS, 909 ps | no negative slack | lane +17.9 ps; top -125.6 ps (192 endpoints, the skid enable copies) | signoff, lane run 10 after the routed repair, top run 16 |
-| Hold | no negative slack at any corner | lane +3.0 ps at FF (was -71.8 ps before the routed repair), top -277.2 ps at SS (links from `u_lane2`, read with lane views that had no wire) | as above |
-| Port-register skew | at most 45.45 ps | lane 40.8 ps; top 174.9 ps on 6 of 665 (link registers of `u_lane2`; top run 14: 104.2 ps on 196) | signoff clocks, lane run 10 after the routed repair, top run 16 |
-| Router violations | none | lane 0 (also after the routed repair), top 12 and no short | lane run 10, top run 16 |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD, after the routed repair; 0.47% before); top VSS 2.05%, VDD 1.93% on top run 16 with its grid mended by the committed script (its own run has the rails in pieces); sum 2.52% | signoff ir, lane run 10, top run 16 (`runs/closure.rst`, Section 8) |
-| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +15.8 ps and the update takes 21.5 ps (WNS -5.7 ps after it); top run 14 needs 37.9 ps | `scripts/kit_update_timing.tcl`, lane run 10, top run 14 |
-| Banned cells | none after the ECO | lane 76 before the ECO (SLVT BUFx2 and INVx1 from repair), 0 after the kit-update ECO on lane run 10; top 0 (top run 14) | `scripts/banned_cells.tcl`, `runs/eco.rst` |
-| Power, workload at TT | | lane 47.58 mW (lane run 10 after the routed repair), top 264.7 mW with four lanes (top run 14) | signoff power |
+| Top global route | no overflow | 0 | top runs 10 to 19b |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -126.1 ps (214 endpoints, the document port registers) | signoff, lane run 10 after five repair rounds, top run 19b |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -122.8 ps at FF (678 endpoints, scan-in pins in the port groups; top run 16: -277.2 ps), no routed repair at the top yet | as above |
+| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 274.9 ps on 99 of 665 (the south skid window's registers; top run 16: 174.9 ps on 6) | signoff clocks, as above |
+| Router violations | none | lane 0; top 0 (top run 16: 12) | as above |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.31%, VSS 1.51% on top run 19b without two stray M4 supply pins, which the flow now removes (its own run has the rails cut there); sum 1.80% and 1.95% | signoff ir, lane run 10 repaired, top run 19b (`runs/closure.rst`, Section 13) |
+| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached | `runs/eco.rst` Sections 11 and 12 |
+| Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top ECO not run | `eco/check_swap.sh`, `runs/eco.rst` |
+| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.7 mW with four lanes (top run 19b) | signoff power |
 
 ## State
 
-The design is **not signed off**.
+The lane and the lane's kit-update ECO are **signed off**; the top is
+**not**, and the top's ECO has not been run.
 
-The lane is lane run 10 after four rounds of the routed repair
-(`make lane-repair`, `runs/eco.rst`). Its whole `signoff run
-signoff/mvs_lane.toml --record` said SIGNOFF OPEN with 27 checks passed
-and electrical OPEN on its pending row: three clock-buffer inputs at FF read
-321.3 ps against 320 ps. Setup is +17.9 ps at SS and hold +3.0 ps at FF,
-with router, DRC and LVS clean, IR 0.49%, port skew 40.8 ps and clock slew
-41.4 ps. Lane run 10 itself was built before a change
-to the clock-tree hook, so the committed flow does not rebuild it exactly,
-and a clean rebuild from the committed files (lane run 12) stopped in its
-global route with GRT-0232 (congestion too high) after 86 minutes of the
-stage's repair, whose incremental routes it could not fit (`runs/closure.rst`,
-Section 11).
+The lane is lane run 10 after five rounds of the routed repair (`make
+lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
+signoff/mvs_lane.toml --record` said SIGNOFF PASS with 28 checks passed:
+setup +18.6 ps at SS, hold +5.5 ps at FF, router, DRC and LVS clean, IR
+0.49%, port skew 40.2 ps. The fifth round reads the SPEF per corner, which
+put the last three FF clock-slew pins at sign-off's 321.3 ps, and routed
+their clock net again on M5 and M6. The committed lane flow from a clean
+start (lane run 13, `runs/closure.rst` Section 12) now routes with 0
+violations and setup +21.5 ps, with hold at -85.8 ps before any routed
+repair; the repair rounds were not run on it, so the lane in sign-off is not
+yet rebuilt from committed files alone.
 
-The top is top run 16, whose whole run said SIGNOFF FAIL with 17 checks
-passed (`runs/closure.rst`, Sections 6 to 8). Its lane figures were read
-with lane views that carried no wire: the view writer never read the
-extracted parasitics back, which put the lane's registers 150 to 200 ps
-nearer its clock pin than sign-off reads them. The views now carry the
-wires (Section 9). Top run 17, the first top with the corrected views, the
-skid enable copies beside their logic, stacked SRAMs apart and the denser
-M7 to M9 grid, stopped at the clock-tree stage: the lanes, aligned at SS,
-met the top's registers about 150 ps early at FF, and 8,403 hold buffers
-could not be legalized (Section 10).
-
-Closed since the first sign-off:
-
-* The lane's router hot spot (R29, R37): pins below the macro columns and a
-  26 um link strip, 0 violations and 0 shorts.
-* Port-register skew of the lane (R25): 39.4 ps against 45.45 ps, from
-  balanced subtrees built in the clock-tree hooks.
-* The lane's setup and hold: +16.9 ps at SS and hold met at every corner
-  after the routed repair, against -171.4 ps and -48.2 ps in lane run 7.
-* The lanes' scan chains on top ports of their own, through one register at
-  each end (R23, R36), and the document port's gate enables (R26, R39), in
-  the RTL with the bench, mutants and coverage unchanged.
-* Own checks at their stage (R33), the planned size (R34), legible routed
-  pictures (R32), the updated kit derived and tested (`make kit-update`).
+The top is top run 19b (`runs/closure.rst` Section 13): top run 17's
+placement with a clock tree of the top's own (a repeated trunk from the
+`clk` port, clock gates hung at their registers' aim, a final trim, skid
+enables clocked 35 ps late) and the document port's load-enable tree
+rebuilt before global routing. It routed with 0 violations in 73 minutes.
+Its whole run said SIGNOFF FAIL; against top run 16, hold went from -277.2
+to -122.8 ps (FF, 678 endpoints, scan-in pins inside the port groups), LVS
+from 1,122 open nets to 2, routing from 12 violations to none, and setup
+stays at -126.1 ps at SS (214 endpoints, document port registers). The two
+open nets and the grid's two cut-off shapes are one VDD and one VSS pin that
+the pin placer put on M4 at the south-east corner; the flow now removes
+them, and on a copy without them grid passes and the drop is VDD 1.31% and
+VSS 1.51% against 2%.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Lane: 3 clock pins at FF 1.3 ps over the slew limit after the routed
-  repair, which its own timing reads under the limit.
-* Top: the clock tree. Its register tree scales less from SS to FF than the
-  lanes' buffered feeds, and the tree builder's latency balancing puts delay
-  chains ahead of the clock gates, so hold at the lanes' links cannot be met
-  at both corners with the present hooks. Setup on the skid enable copies
-  (-110.9 ps after repair at the tree stage of top run 17), the drop of the
-  new grid, and the routing of the SRAM gap are not yet read on a routed top.
-  The rows of top run 16 stay in `signoff/pending`.
-* Kit-update ECO (`eco/`, `signoff/*_eco.toml`): on the repaired lane it
-  leaves no banned instance and passes slack, electrical, clocks and routing
-  with the updated kit, and `[frozen]` passes but for clock_tree, on a
-  clock net that the repair split and now leaves alone; the banned cells'
-  own views (`lib/withdrawn` of the derived kit) let the start netlist be
-  compared (`runs/eco.rst`, Section 9). The ECO was not yet run again on
-  the final repaired lane. The top's ECO waits for a closed top.
+* Top setup, -126.1 ps at SS: input and load-enable paths of the document
+  port registers, which the derates on a 650 ps clock latency (set by the
+  lanes' 310 ps) cost about 80 ps each.
+* Top hold, -97.6 to -122.8 ps on 678 endpoints at FF, and 22 slew pins
+  (worst 682.8 ps on a port-group feed that has no repeaters): the routed
+  repair has not been run at the top.
+* The supply pins above, removed in the flow but not yet in a routed top.
+* Kit-update ECO: the lane's signs off (`signoff run
+  signoff/mvs_lane_eco.toml --record`, SIGNOFF PASS with 29 checks: 82
+  banned instances swapped and none left, setup +11.2 ps at SS, hold +4.8 ps
+  at FF, VDD drop 0.465% after two row-end drivers were moved onto a strap,
+  one of them a clock repeater listed under `[frozen]` except;
+  `runs/eco.rst` Section 12). The top's ECO waits for a closed top.
 * `make signoff` has not been run end to end in one session, and the
-  hand-off views have not been rebuilt.
+  hand-off views have not been built from ECO databases.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
