@@ -327,13 +327,13 @@ run 14, and their status is that of lane run 10 and top run 16
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 20 (was 136, top run 16), the routed repair not yet run at the top
+     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 22 pins over at SS, worst 682.8 ps on a port group's unrepeated feed (top run 19b; top run 16: 20, was 136), the routed repair not yet run at the top
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
      - Repair aims 30 ps (lane) and 40 ps (top) past zero at SS.
      - ``scripts/kit_update_timing.tcl``
-     - open: lane reached +15.8 ps and the update takes 21.5 ps (lane run 10); the kit-update ECO on lane run 10 then met setup at +10.7 ps with the updated kit (``runs/eco.rst``)
+     - open: lane reached +18.6 ps (lane run 10 after five repair rounds) and read -9.2 ps on the updated kit before the ECO's repair, which met +11.2 ps and signed off (``runs/eco.rst`` Sections 11 and 12); the top has not reached its margin
    * - R32
      - The routed pictures show neither macros nor cells.
      - low
