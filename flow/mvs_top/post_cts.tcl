@@ -595,6 +595,32 @@ foreach key [dict keys $port_groups] {
             if {$late <= $port_step_ps || [llength [$best getBTerms]] > 0} break
             set target [expr {$target - $late}]
         }
+
+        # A tap far from its group drives the group through repeaters, as a
+        # gate's does (top run 19b: 682.8 ps of slew at a group's root).
+        lassign $best_at tap_x tap_y
+        set span [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
+        set repeats [expr {int([ord::dbu_to_microns $span] / $repeater_um)}]
+        if {$repeats > 0} {
+            $feed_pin disconnect
+            set feed [[$tap findITerm Y] getNet]
+            for {set step 1} {$step <= $repeats} {incr step} {
+                set along  [expr {double($step) / ($repeats + 1) * $span}]
+                set x_move [expr {min($along, abs($root_x - $tap_x))}]
+                set y_move [expr {$along - $x_move}]
+                set x [expr {round($tap_x + ($root_x >= $tap_x ? 1 : -1) * $x_move)}]
+                set y [expr {round($tap_y + ($root_y >= $tap_y ? 1 : -1) * $y_move)}]
+                set repeater [odb::dbInst_create $block $buffer_master "clkbuf_port_feed_${group_index}_$step"]
+                $repeater setLocation $x $y
+                $repeater setPlacementStatus PLACED
+                [$repeater findITerm A] connect $feed
+                set feed [odb::dbNet_create $block "clknet_port_feed_${group_index}_$step"]
+                $feed setSigType CLOCK
+                [$repeater findITerm Y] connect $feed
+            }
+            $feed_pin connect $feed
+            estimate_parasitics -placement
+        }
         set trim_pin $feed_pin
     } else {
         if {$tile ne "gate"} {
