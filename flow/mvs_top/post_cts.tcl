@@ -304,6 +304,47 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Feed from a macro's tap to its clock buffer
+# Repeaters every repeater_um, first along x, then along y, made again when
+# the tap moves: a feed aimed again from a tap 155 um away kept the chain of
+# its first tap, none, and the SRAM's clock came 150 ps late behind 237 ps of
+# wire (top run 19b, bank 0 of the score table).
+proc macro_feed_chain {block tap buffer from_x from_y pin_x pin_y name master repeater_um} {
+    foreach inst [$block getInsts] {
+        if {[string match "clkbuf_macro_${name}_*" [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match "clknet_macro_${name}_*" [$net getName]]} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    set span    [ord::dbu_to_microns [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]]
+    set repeats [expr {int($span / $repeater_um)}]
+    set feed    [[$tap findITerm Y] getNet]
+    for {set step 1} {$step <= $repeats} {incr step} {
+        set along  [expr {double($step) / ($repeats + 1) * (abs($pin_x - $from_x) + abs($pin_y - $from_y))}]
+        set x_move [expr {min($along, abs($pin_x - $from_x))}]
+        set y_move [expr {$along - $x_move}]
+        set x [expr {round($from_x + ($pin_x >= $from_x ? 1 : -1) * $x_move)}]
+        set y [expr {round($from_y + ($pin_y >= $from_y ? 1 : -1) * $y_move)}]
+        set repeater [odb::dbInst_create $block $master "clkbuf_macro_${name}_$step"]
+        $repeater setLocation $x $y
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $feed
+        set feed [odb::dbNet_create $block "clknet_macro_${name}_$step"]
+        $feed setSigType CLOCK
+        [$repeater findITerm Y] connect $feed
+    }
+    $input connect $feed
+    return $repeats
+}
+
 # Hardened blocks are aimed a little before the registers at SS: their trees
 # carry more wire than the top's and scale less toward FF, where they came
 # about 30 ps later relative to the top's registers (tree trial of top run
@@ -346,26 +387,11 @@ foreach entry $::macro_clock_pins {
     set name   [string map {/ _} [[$pin getInst] getName]]
     lassign $best_from from_x from_y repeats
     set tap  [tap_feed $block $best $from_x $from_y "macro_$name" $buffer_master]
-    set feed [[$tap findITerm Y] getNet]
-    for {set step 1} {$step <= $repeats} {incr step} {
-        set along  [expr {double($step) / ($repeats + 1) * (abs($pin_x - $from_x) + abs($pin_y - $from_y))}]
-        set x_move [expr {min($along, abs($pin_x - $from_x))}]
-        set y_move [expr {$along - $x_move}]
-        set x [expr {round($from_x + ($pin_x >= $from_x ? 1 : -1) * $x_move)}]
-        set y [expr {round($from_y + ($pin_y >= $from_y ? 1 : -1) * $y_move)}]
-        set repeater [odb::dbInst_create $block $buffer_master "clkbuf_macro_${name}_$step"]
-        $repeater setLocation $x $y
-        $repeater setPlacementStatus PLACED
-        [$repeater findITerm A] connect $feed
-        set feed [odb::dbNet_create $block "clknet_macro_${name}_$step"]
-        $feed setSigType CLOCK
-        [$repeater findITerm Y] connect $feed
-    }
 
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$name"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
+    set repeats [macro_feed_chain $block $tap $buffer $from_x $from_y $pin_x $pin_y $name $buffer_master $repeater_um]
 
     set macro_net [odb::dbNet_create $block "clknet_macro_$name"]
     $macro_net setSigType CLOCK
@@ -399,6 +425,7 @@ foreach entry $::macro_clock_pins {
         $first disconnect
         $first connect $best
         $tap setLocation {*}$best_at
+        set repeats [macro_feed_chain $block $tap $buffer {*}$best_at $pin_x $pin_y $name $buffer_master $repeater_um]
     }
     for {set count 0} {$count < 8} {incr count} {
         estimate_parasitics -placement
