@@ -74,6 +74,10 @@ export CAP_MARGIN         = 20
 # which left a 91 x 116 um clock net behind a small buffer (top run 14).
 export SKIP_GATE_CLONING  = 1
 export POST_GLOBAL_PLACE_TCL = $(MVS_TOP_FLOW)/global_place.tcl
+# 1 places the document port's bits at the spine (doc_port_spine.tcl): it
+# meets setup at placement but overflows global routing at placement (top
+# runs 20 and 21), so it is off.
+export DOC_PORT_AT_SPINE ?= 0
 export POST_DETAIL_PLACE_TCL = $(MVS_ROOT)/flow/common/supply_connect.tcl
 export PRE_RESIZE_TCL  = $(MVS_TOP_FLOW)/channel_cells.tcl
 export POST_RESIZE_TCL = $(MVS_TOP_FLOW)/place_repair.tcl

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Skid enables and document port placed, supply pins cleared, then scan
+# global_place.tcl  Skid enables placed, supply pins cleared, document port, then scan
 # -----------------------------------------------------------------------------
 
 # The placer drew each skid enable copy toward its clock gate in a west
@@ -51,73 +51,10 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 947 "Removed $removed supply pins off M9."
 
-# Document port: skid registers and input mux beside the port register
-# The placer put each north and south skid register and the port register's
-# input mux beside the west pins, 150 um from the port register at the
-# spine's edge, so the port's load enable ran 330 um out to the pins through
-# ten repeaters (380 ps) and the mux's output came back; the load-enable
-# path missed setup by 126.1 ps (top run 19b). Each skid register, and each
-# cell that only feeds the port register's data input, goes to the port
-# register, so that only the pin's own net, with the input budget, crosses
-# the margin. Bit k of the port register loads from skid_north_q[k] (k < 128),
-# skid_south_q[k - 128] (k < 256) or skid_mid_q[k - 256].
-source [file join [file dirname [info script]] ../common/port_registers.tcl]
-proc ::port_cone_only {net owned} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![dict exists $owned [[$iterm getInst] getName]]} {
-      return 0
-    }
-  }
-  return [expr {[llength [$net getBTerms]] == 0}]
+# Document port bits at the spine, when DOC_PORT_AT_SPINE is 1 (see
+# doc_port_spine.tcl and the configuration)
+if {[info exists ::env(DOC_PORT_AT_SPINE)] && $::env(DOC_PORT_AT_SPINE)} {
+  source [file join [file dirname [info script]] doc_port_spine.tcl]
 }
-set skid_moved 0
-set mux_moved 0
-for {set k 0} {$k < 287} {incr k} {
-  set port [$block findInst "u_doc_in/port_q\\\[$k\\\]\$_DFFE_PP_"]
-  if {$port eq "NULL"} {
-    utl::error FLW 948 "No document port register for bit $k."
-  }
-  if {$k < 128} {
-    set skid_name "u_doc_in/skid_north_q\\\[$k\\\]\$_DFF_P_"
-  } elseif {$k < 256} {
-    set skid_name "u_doc_in/skid_south_q\\\[[expr {$k - 128}]\\\]\$_DFF_P_"
-  } else {
-    set skid_name "u_doc_in/skid_mid_q\\\[[expr {$k - 256}]\\\]\$_DFF_P_"
-  }
-  set skid [$block findInst $skid_name]
-  if {$skid eq "NULL"} {
-    utl::error FLW 949 "No skid register for bit $k of the document port."
-  }
-  set location [$port getLocation]
-  $skid setLocation {*}$location
-  incr skid_moved
-  # Cells within three gates of the data input whose outputs reach only the
-  # port register and cells already taken
-  set owned [dict create [$port getName] 1]
-  set front [list [$port findITerm D]]
-  for {set level 0} {$level < 3 && [llength $front]} {incr level} {
-    set next {}
-    foreach sink $front {
-      set net [$sink getNet]
-      if {$net eq "NULL"} continue
-      set driver [port_driver $net]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isFixed]} continue
-      if {![port_cone_only $net $owned]} continue
-      dict set owned [$inst getName] 1
-      $inst setLocation {*}$location
-      incr mux_moved
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          lappend next $iterm
-        }
-      }
-    }
-    set front $next
-  }
-}
-utl::info FLW 950 "Moved $skid_moved skid registers and $mux_moved input mux cells to their document port registers."
 
 source [file join [file dirname [info script]] ../common/scan_stitch.tcl]

@@ -304,23 +304,22 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Feed from a macro's tap to its clock buffer
-# Repeaters every repeater_um, first along x, then along y, made again when
-# the tap moves: a feed aimed again from a tap 155 um away kept the chain of
-# its first tap, none, and the SRAM's clock came 150 ps late behind 237 ps of
-# wire (top run 19b, bank 0 of the score table).
-proc macro_feed_chain {block tap buffer from_x from_y pin_x pin_y name master repeater_um} {
-    foreach inst [$block getInsts] {
-        if {[string match "clkbuf_macro_${name}_*" [$inst getName]]} {
+# Feed from a tap to a clock buffer or gate
+# Repeaters every repeater_um, first along x, then along y, made again each
+# time the tap moves, so that every aim is measured with the feed it keeps: a
+# macro feed aimed again from a tap 155 um away kept the chain of its first
+# tap, none, and the SRAM's clock came 150 ps late behind 237 ps of wire, and
+# the gates' and port groups' repeaters, added after their aim, put the north
+# skid window 33 ps past it (top runs 19b and 20).
+set ::feed_chains [dict create]
+proc feed_chain {block tap input from_x from_y pin_x pin_y stem master repeater_um} {
+    if {[dict exists $::feed_chains $stem]} {
+        foreach {inst net} [dict get $::feed_chains $stem] {
             odb::dbInst_destroy $inst
-        }
-    }
-    foreach net [$block getNets] {
-        if {[string match "clknet_macro_${name}_*" [$net getName]]} {
             odb::dbNet_destroy $net
         }
     }
-    set input [$buffer findITerm A]
+    set made {}
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
@@ -333,14 +332,16 @@ proc macro_feed_chain {block tap buffer from_x from_y pin_x pin_y name master re
         set y_move [expr {$along - $x_move}]
         set x [expr {round($from_x + ($pin_x >= $from_x ? 1 : -1) * $x_move)}]
         set y [expr {round($from_y + ($pin_y >= $from_y ? 1 : -1) * $y_move)}]
-        set repeater [odb::dbInst_create $block $master "clkbuf_macro_${name}_$step"]
+        set repeater [odb::dbInst_create $block $master "clkbuf_${stem}_$step"]
         $repeater setLocation $x $y
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $feed
-        set feed [odb::dbNet_create $block "clknet_macro_${name}_$step"]
+        set feed [odb::dbNet_create $block "clknet_${stem}_$step"]
         $feed setSigType CLOCK
         [$repeater findITerm Y] connect $feed
+        lappend made $repeater $feed
     }
+    dict set ::feed_chains $stem $made
     $input connect $feed
     return $repeats
 }
@@ -391,7 +392,7 @@ foreach entry $::macro_clock_pins {
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$name"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    set repeats [macro_feed_chain $block $tap $buffer $from_x $from_y $pin_x $pin_y $name $buffer_master $repeater_um]
+    set repeats [feed_chain $block $tap [$buffer findITerm A] $from_x $from_y $pin_x $pin_y "macro_$name" $buffer_master $repeater_um]
 
     set macro_net [odb::dbNet_create $block "clknet_macro_$name"]
     $macro_net setSigType CLOCK
@@ -425,7 +426,7 @@ foreach entry $::macro_clock_pins {
         $first disconnect
         $first connect $best
         $tap setLocation {*}$best_at
-        set repeats [macro_feed_chain $block $tap $buffer {*}$best_at $pin_x $pin_y $name $buffer_master $repeater_um]
+        set repeats [feed_chain $block $tap [$buffer findITerm A] {*}$best_at $pin_x $pin_y "macro_$name" $buffer_master $repeater_um]
     }
     for {set count 0} {$count < 8} {incr count} {
         estimate_parasitics -placement
@@ -567,6 +568,21 @@ foreach key [dict keys $port_groups] {
             $gate setLocation $root_x $root_y
             $gate setPlacementStatus PLACED
         }
+        # The gate's other registers hang deeper, and one or two port
+        # registers under one buffer came 85 ps before the mean (tree stage
+        # of top run 20), so the group joins the final trim.
+        # The gate is off the tree here, so its clock port is read from the
+        # list taken before the tree.
+        set gate_port ""
+        set gate_inst [[net_driver $source] getInst]
+        foreach gate_entry $::gate_clock_pins {
+            if {[[lindex $gate_entry 0] getInst] eq $gate_inst} {
+                set gate_port [lindex $gate_entry 1]
+            }
+        }
+        if {$gate_port ne ""} {
+            lappend ::trim_groups [list $gate_port $pins $root_pin 0.0 0.0 "$net_name gate"]
+        }
         utl::info FLW 932 "$net_name: [llength $pins] port registers under\
             [expr {$levels + 1}] buffer levels below their gate."
         continue
@@ -607,47 +623,22 @@ foreach key [dict keys $port_groups] {
                 }
             }
             if {$attempt == 0} {
-                if {[$feed_pin getNet] ne "NULL"} {
-                    $feed_pin disconnect
-                }
                 set tap [tap_feed $block $best {*}$best_at "port_$group_index" $buffer_master]
-                $feed_pin connect [[$tap findITerm Y] getNet]
             } else {
                 [$tap findITerm A] disconnect
                 [$tap findITerm A] connect $best
                 $tap setLocation {*}$best_at
             }
+            # A tap far from its group drives the group through repeaters, as
+            # a gate's does (top run 19b: 682.8 ps of slew at a group's root).
+            set repeats [feed_chain $block $tap $feed_pin {*}$best_at $root_x $root_y \
+                "port_feed_$group_index" $buffer_master $repeater_um]
             estimate_parasitics -placement
             set late [expr {[pin_arrivals_mean $pins] - $aim}]
             if {$late <= $port_step_ps || [llength [$best getBTerms]] > 0} break
             set target [expr {$target - $late}]
         }
 
-        # A tap far from its group drives the group through repeaters, as a
-        # gate's does (top run 19b: 682.8 ps of slew at a group's root).
-        lassign $best_at tap_x tap_y
-        set span [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}]
-        set repeats [expr {int([ord::dbu_to_microns $span] / $repeater_um)}]
-        if {$repeats > 0} {
-            $feed_pin disconnect
-            set feed [[$tap findITerm Y] getNet]
-            for {set step 1} {$step <= $repeats} {incr step} {
-                set along  [expr {double($step) / ($repeats + 1) * $span}]
-                set x_move [expr {min($along, abs($root_x - $tap_x))}]
-                set y_move [expr {$along - $x_move}]
-                set x [expr {round($tap_x + ($root_x >= $tap_x ? 1 : -1) * $x_move)}]
-                set y [expr {round($tap_y + ($root_y >= $tap_y ? 1 : -1) * $y_move)}]
-                set repeater [odb::dbInst_create $block $buffer_master "clkbuf_port_feed_${group_index}_$step"]
-                $repeater setLocation $x $y
-                $repeater setPlacementStatus PLACED
-                [$repeater findITerm A] connect $feed
-                set feed [odb::dbNet_create $block "clknet_port_feed_${group_index}_$step"]
-                $feed setSigType CLOCK
-                [$repeater findITerm Y] connect $feed
-            }
-            $feed_pin connect $feed
-            estimate_parasitics -placement
-        }
         set trim_pin $feed_pin
     } else {
         if {$tile ne "gate"} {
@@ -732,12 +723,14 @@ foreach entry $::gate_clock_pins {
         lappend tried $best
         if {$tap eq ""} {
             set tap [tap_feed $block $best {*}$best_at "gate_$name" $buffer_master]
-            $pin connect [[$tap findITerm Y] getNet]
         } else {
             [$tap findITerm A] disconnect
             [$tap findITerm A] connect $best
             $tap setLocation {*}$best_at
         }
+        # A tap far from its gate drives the gate through repeaters.
+        set repeats [feed_chain $block $tap $pin {*}$best_at $gate_x $gate_y "gate_$name" \
+            $buffer_master $repeater_um]
         estimate_parasitics -placement
         set miss [expr {[pin_arrivals_mean $pins] - $aim}]
         if {abs($miss) < abs($kept_miss)} {
@@ -752,31 +745,8 @@ foreach entry $::gate_clock_pins {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect $best
         $tap setLocation {*}$best_at
-        estimate_parasitics -placement
-    }
-
-    # A tap far from its gate drives the gate through repeaters.
-    lassign $best_at tap_x tap_y
-    set span [ord::dbu_to_microns [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]]
-    set repeats [expr {int($span / $repeater_um)}]
-    if {$repeats > 0} {
-        $pin disconnect
-        set feed [[$tap findITerm Y] getNet]
-        for {set step 1} {$step <= $repeats} {incr step} {
-            set along  [expr {double($step) / ($repeats + 1) * (abs($gate_x - $tap_x) + abs($gate_y - $tap_y))}]
-            set x_move [expr {min($along, abs($gate_x - $tap_x))}]
-            set y_move [expr {$along - $x_move}]
-            set x [expr {round($tap_x + ($gate_x >= $tap_x ? 1 : -1) * $x_move)}]
-            set y [expr {round($tap_y + ($gate_y >= $tap_y ? 1 : -1) * $y_move)}]
-            set repeater [odb::dbInst_create $block $buffer_master "clkbuf_gate_${name}_$step"]
-            $repeater setLocation $x $y
-            $repeater setPlacementStatus PLACED
-            [$repeater findITerm A] connect $feed
-            set feed [odb::dbNet_create $block "clknet_gate_${name}_$step"]
-            $feed setSigType CLOCK
-            [$repeater findITerm Y] connect $feed
-        }
-        $pin connect $feed
+        set repeats [feed_chain $block $tap $pin {*}$best_at $gate_x $gate_y "gate_$name" \
+            $buffer_master $repeater_um]
         estimate_parasitics -placement
     }
 
