@@ -17,9 +17,10 @@
 # (k < 256) or skid_mid_q[k - 256].
 #
 # What it gave (runs/closure.rst, Section 14): setup at placement -23.6 ps
-# (top run 17) -> -0.9 to -20.9 ps, but the global-route probe at placement
-# overflowed 3,160 to 3,231 edges against 751, at the north-east corner of
-# the north-west lane, so it is off by default.
+# (top run 17) -> -20.9 ps, -2.5 ps with the places in an 8 by 16 grid in
+# the spine's corner, but a global route of the placed database overflowed
+# 3,231 and 3,160 edges against 751, at the north-east corner of the
+# north-west lane, so it is off by default.
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] ../common/port_registers.tcl]
 proc ::port_cone_only {net owned} {

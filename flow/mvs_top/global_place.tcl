@@ -51,6 +51,35 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 947 "Removed $removed supply pins off M9."
 
+# Supply pins on the M9 straps
+# The grid definition asks for pins on M9, but its straps do not reach the
+# die's edge, so none were made and, with the stray M4 pins gone, sign-off's
+# LVS found VDD and VSS without a labelled pin (top run 22). Each M9 strap of
+# a rail becomes a pin of its port, where the bumps land.
+foreach net_name {VDD VSS} {
+  set net   [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    utl::error FLW 951 "No $net_name port."
+  }
+  set made 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M9"} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+      incr made
+    }
+  }
+  if {$made == 0} {
+    utl::error FLW 952 "No M9 strap of $net_name to put its pin on."
+  }
+  utl::info FLW 953 "$net_name: $made pins on its M9 straps."
+}
+
 # Document port bits at the spine, when DOC_PORT_AT_SPINE is 1 (see
 # doc_port_spine.tcl and the configuration)
 if {[info exists ::env(DOC_PORT_AT_SPINE)] && $::env(DOC_PORT_AT_SPINE)} {
