@@ -19,8 +19,9 @@ commit ebd9119, the lane's placement is lane run 2 and the top's floorplan
 check is top run 2 (see the run records). Rows R8, R9, R12, R14, R18 and R22
 were updated from the whole sign-off runs of lane run 7 and top run 13. Rows
 R23 to R39 come from a review of the routed databases of lane run 7 and top
-run 14, and their status is that of lane run 10 and top run 16
-(``runs/closure.rst``).
+run 14, and their status is that of lane run 10 after its five repair
+rounds and of the latest top run that each row names, top run 22 where it
+is given (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +276,7 @@ run 14, and their status is that of lane run 10 and top run 16
        their own, fed at the mean of the other registers, with at most one
        gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``).
      - clocks (port skew) and slack at both levels
-     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 274.9 ps at SS on 99 of 665 port registers, the south skid window's registers late below their gate's long feed (top run 19b; top run 16: 174.9 ps on 6, the link registers of a late lane, which now pass)
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 294.5 ps at SS on 203 of 665 port registers, worst one south skid register placed 190 um from its window at the end of a chain of bisection nodes, the skid windows 30 to 35 ps after the mean (top run 22; top run 19b: 274.9 ps on 99; top run 16: 174.9 ps on 6)
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -285,7 +286,7 @@ run 14, and their status is that of lane run 10 and top run 16
        no register can hold it a cycle ahead. The skid register keeps three
        gates (R39).
      - setup at SS at the top
-     - open: -126.1 ps at SS on 214 endpoints, the document port registers' input and load-enable paths (top run 19b, with the skid enables clocked 35 ps late and the load-enable tree rebuilt; top run 16: -125.6 ps on the skid enable copies, was -149.8 ps on the port gate's enable)
+     - open: -128.0 ps at SS on 158 endpoints (top run 22; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -294,7 +295,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - Macro and lane feeds are repeated every 70 um from a tap beside their
        driver, and gate cloning is off at both levels.
      - clocks (slew) at the top
-     - open: 87.4 ps at TT on 1 of 7,068 clock pins (top run 19b, with the top's own trunk and hung gates; top run 16: 154.7 ps on 22, was 296.1 ps on 102)
+     - open: 116.4 ps at TT on 24 of 7,068 clock pins, worst a link register (top run 22; top run 19b: 87.4 ps on 1; top run 16: 154.7 ps on 22, was 296.1 ps on 102); the feeds of macros, gates and port groups are now repeated as aimed
    * - R28
      - The top drops 4.10% (VSS) and 3.55% (VDD) against 2.0%, worst at
        ``u_lane3``.
@@ -307,7 +308,7 @@ run 14, and their status is that of lane run 10 and top run 16
        The bump grid covers the die to within half a pitch of each edge for
        both rails (before: VSS 65 um from the east edge).
      - ir at the top and the IR sum
-     - open: VDD 1.31% and VSS 1.51% with M7 at 5.4 um and M8 and M9 at 1.7 um (top run 19b, read on a copy without the two stray M4 supply pins, which the flow now removes; its own run has the rails cut at those pins); sum with the lane 1.80% and 1.95% (top run 16: VSS 2.05%, VDD 1.93%)
+     - top passed: VDD 1.21% and VSS 1.51% against 2% with M7 at 5.4 um and M8 and M9 at 1.7 um, in top run 22's own whole run, with the stray M4 supply pins removed and a pin on each M9 strap; sum with the lane 1.70% and 1.95% (top run 19b, on a copy: 1.31% and 1.51%; top run 16: VSS 2.05%, VDD 1.93%)
    * - R29
      - The router was stopped after 16 (lane) and 12 (top) passes with 61
        and 13 violations, in the lane's pin corner, at the top's north-west
@@ -316,7 +317,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - Hot spots removed at their cause (R35, R37, the lane's link strip);
        the pass limit (40 and 30) only guards the run time.
      - routing and lvs at both levels
-     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations after 9 passes (top run 19b, was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS has 2 open nets, VDD and VSS at two stray M4 pins (top run 16: 1,122 at the lanes' pins)
+     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations (top run 22, and top run 19b after 9 passes; was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS passes with the supply pins on the M9 straps (top run 19b: 2 open nets at two stray M4 pins; top run 16: 1,122 at the lanes' pins)
    * - R30
      - Slew misses on 52 (lane) and 136 (top) pins: repair buffers from
        placement drive wires that global routing lengthened.
@@ -327,7 +328,7 @@ run 14, and their status is that of lane run 10 and top run 16
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 22 pins over at SS, worst 682.8 ps on a port group's unrepeated feed (top run 19b; top run 16: 20, was 136), the routed repair not yet run at the top
+     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 25 pins over at SS, worst 455.9 ps on a wire buffer of the dispatch logic, then 441.0 ps on a port group's feed repeater (top run 22; top run 19b: 22, worst 682.8 ps on an unrepeated feed; top run 16: 20, was 136), the routed repair not yet run at the top
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
@@ -389,7 +390,7 @@ run 14, and their status is that of lane run 10 and top run 16
      - high
      - As R28: M7 is kept, M8 and M9 are doubled.
      - ir at the top and the IR sum
-     - open: VDD 1.31% and VSS 1.51% with M7 at 5.4 um and M8 and M9 at 1.7 um (top run 19b, read on a copy without the two stray M4 supply pins, which the flow now removes; its own run has the rails cut at those pins); sum with the lane 1.80% and 1.95% (top run 16: VSS 2.05%, VDD 1.93%)
+     - top passed: VDD 1.21% and VSS 1.51% against 2% with M7 at 5.4 um and M8 and M9 at 1.7 um, in top run 22's own whole run, with the stray M4 supply pins removed and a pin on each M9 strap; sum with the lane 1.70% and 1.95% (top run 19b, on a copy: 1.31% and 1.51%; top run 16: VSS 2.05%, VDD 1.93%)
    * - R39
      - One document-port gate cannot sit beside registers in three windows
        267 um apart.
@@ -399,4 +400,4 @@ run 14, and their status is that of lane run 10 and top run 16
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -126.1 ps at SS on 214 endpoints, the document port registers' input and load-enable paths (top run 19b, with the skid enables clocked 35 ps late and the load-enable tree rebuilt; top run 16: -125.6 ps on the skid enable copies, was -149.8 ps on the port gate's enable)
+     - open: -128.0 ps at SS on 158 endpoints (top run 22; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)

@@ -53,6 +53,10 @@ top run 19b  global route    -133.3      -3,863    not read   0          -      
 top run 19b  sign-off        -126.1      -10,400   -122.8     0          0       6,098 um2  closure.rst
 lane run 13  global route    +30.1       0         not read   10         -       not read   closure.rst
 lane run 13  detailed route  +21.5       0         -85.8      10         0       4,741 um2  closure.rst
+top run 20   global route    not read    not read  not read   4,041 (5)  -       not read   closure.rst
+top run 21   placement       -20.9       -441      not read   3,231 (6)  -       not read   closure.rst
+top run 22   global route    -188.0      -19,932   -123.0     0          -       not read   closure.rst
+top run 22   sign-off        -128.0      -8,076    -93.5      0          0       6,091 um2  closure.rst
 ===========  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -67,6 +71,13 @@ the 8,403 hold buffers (DPL-0036). Hold is the worst path before repair.
 
 (4) Before the stage's repair; the run was stopped during it, once top run
 19b showed the rebuilt enable tree.
+
+(5) A global route of the tree-stage database, 2 congestion iterations on 4
+threads; the flow's own global route was stopped after it had dropped the
+non-default rule of two clock nets without converging.
+
+(6) A global route of the placed database, 2 congestion iterations on 4
+threads; the run was stopped there.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
@@ -86,6 +97,6 @@ runs are in ``bench.rst``, and the cell counts at synthesis in
 
 The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
 (top run 5) show the placed levels, and ``mvs_lane_routed.png`` (lane run 10)
-and ``mvs_top_routed.png`` (top run 19b, with the lanes' layout merged) the
+and ``mvs_top_routed.png`` (top run 22, with the lanes' layout merged) the
 routed ones, drawn from their GDS by ``scripts/layout_picture.py``
 (``make pictures``).

@@ -528,6 +528,30 @@ tree can tip it again. The top's configuration points to its own clock-tree
 hooks and does not read ``post_cts.tcl``. It still reads
 ``route_congestion.tcl`` and ``grt_repair.tcl``, which were not changed.
 
+Lane run 13's routed repair (``make lane-repair``'s five rounds, run by
+hand into ``build/lane_repro/repair_N`` on 4 threads) was started in a later
+session. Round 1 added 4,160 hold buffers and routed 6,454 nets again
+(81 minutes, with one retry after DRT-1231); hold came to -4.5 ps at FF on
+one endpoint, but setup fell to -457.3 ps at SS on 18 endpoints, where an
+inverter in the down-link path drove 97.9 fF after the route of the touched
+nets, with 92 slew and 9 capacitance misses and one short left. Round 2
+repaired them (66 cells added, 57 resized, 211 nets routed again, 0
+violations):
+
+===================================  ============  ============  ============
+Lane run 13, eco_before/after.tsv    Routed        Round 1       Round 2
+===================================  ============  ============  ============
+Setup at SS (ps)                     +21.5         -457.3        +14.8
+Hold at FF (ps)                      -90.2         -4.5          +5.9
+Hold endpoints missing               1,291         1             0
+Slew / capacitance pins              13 / 1        92 / 9        9 / 3
+Router violations after the round    0             1 (short)     0
+===================================  ============  ============  ============
+
+Rounds 3 to 5 were still running when this record was written; no
+``signoff run`` has been made on lane run 13, and the lane in sign-off stays
+lane run 10 after its five rounds.
+
 13 Top runs 18 and 19: a clock tree of the top's own
 ====================================================
 
@@ -658,3 +682,149 @@ slower than the placement estimate. The worst slew pin (682.8 ps) is a
 port group's trim buffer fed from a tap more than 60 um away: the hook
 repeats the feeds of macros and gates but not those of port groups. These
 two are the next changes to the tree hooks.
+
+14 Top runs 20 to 22: the document port's load enable and the tree feeds
+=========================================================================
+
+The sign-off run of top run 19b put its setup miss (-126.1 ps at SS, 214
+endpoints) down to derate on the clock paths. The worst path, read again
+with the placed locations of its cells, says otherwise:
+
+.. code-block:: text
+
+   u_doc_in/_3042_  (216.9, 143.4)   load enable, at 1.05 ns
+   fanout_buffer_74 .. _47           10 repeaters, (217, 204) to (6.5, 275)  380 ps
+   u_doc_in/_3406_  (5.5, 275.4)     the port register's input mux (OA211)
+   u_doc_in/_3407_  (169.8, 274.3)   back east, 165 um: mux, buffer, AO21  220 ps
+   u_doc_in/port_q[8]  (169.7, 274.6) at 1.65 ns, required 1.52 ns
+
+The placer puts each skid register and the port register's input mux beside
+the west pins, because they read the pin, and the port registers along the
+6 um margins over the west lanes. The load enable, which settles late in the
+cycle, then runs 330 um out to the pins and the mux's output comes back.
+The clock paths of this path carry 16 ps of derate after reconvergence
+credit, not 80 ps.
+
+Top run 20 (committed flow from synthesis, the round-5 lane views) moved each
+skid register and the cells that only feed the port register's data input
+to the port register after global placement. Setup at detailed placement
+went from -23.6 ps (TNS -307 ps, top run 17) to -1.0 ps, but global routing
+did not converge: after 30 extra iterations the router began to drop the
+non-default rule of one clock net after another. A global route of the
+tree-stage database, 2 iterations on 4 threads, read 4,041 overflowed edges
+against 674 for top run 19b's tree stage, in the south and north margins
+between x = 60 and 140 um. Top run 21 moved each document port bit (port
+register, skid register, input mux within four gates and the inverter on the
+port register's output) to the spine, first in an 8 x 16 grid in the
+spine's corner, then in 4 rows of 32 places along the die edge, so that only
+the pin nets cross the margins. The same 2-iteration global route on the
+placed database:
+
+=====================================  ===========  ===========  ==============
+Placement                              Setup (ps)   TNS (ps)     Overflow (1)
+=====================================  ===========  ===========  ==============
+Top run 17                             -23.6        -307         751
+Top run 21, corner grid                -24.3        -592         44,734
+Top run 21, corner grid, inverter      -0.9         -2           6,106
+Top run 21, corner grid, four gates    -2.5         -15          3,160
+Top run 21, edge rows, four gates      -20.9        -441         3,231
+=====================================  ===========  ===========  ==============
+
+(1) Global route of the placed database with the flow's layer adjustments,
+2 congestion iterations on 4 threads, no clock tree.
+
+Without the port register's output inverter, each port output went back
+across the margin to the inverter; with the cone followed three gates deep,
+40 two-input gates of the mux stayed beside the pins. The edge rows are what
+``doc_port_spine.tcl`` holds now.
+
+The overflow of top run 21 sits at the north-east corner of the north-west
+lane (x = 110 to 150 um, y = 250 to 280 um), over the lane, where the lane's
+obstruction leaves no horizontal track below M7. Its cause was not found in
+this session. The move stays in ``flow/mvs_top/doc_port_spine.tcl`` behind
+``DOC_PORT_AT_SPINE``, which is 0.
+
+The tree hooks changed twice. A macro feed aimed again took its new tap but
+kept the repeater chain of its first, none: bank 0 of the score table hung
+155 um of bare wire behind its tap and came 150 ps late at SS (top run 19b),
+and its hold paths missed by 116 ps at FF. The gates' and port groups'
+repeaters were added after their aim was measured, so the north skid window
+landed 33 ps past it (tree stage of top run 20). Every feed chain is now made
+again each time its tap moves (``feed_chain`` in ``post_cts.tcl``). Port
+registers under a gate that also clocks deeper registers (two under the
+dispatch gate, one under a score-table half and one under a link gate) came
+85 ps before the mean; they now join the final trim. In the tree stage of
+top run 20b (top run 20's placement), the north skid window came 7 ps past
+its aim and the four gated port registers lay within 41 ps of the mean.
+
+Top run 22 takes top run 17's placement, with the two stray supply pins
+removed by the same code as ``global_place.tcl`` (the placement predates
+it), and the tree hooks above. Arrivals at the tree stage with placement
+parasitics, from ``4_cts.odb``:
+
+=====================================  ==============  ==============
+Clock arrival, ps                      SS              FF
+=====================================  ==============  ==============
+Free registers, mean                   678.9           411.4
+Lanes' registers (pin + insertion)     646 to 661      411 to 419
+SRAM clock pins                        622 to 689      375 to 427
+North skid window, mean                714.2           452.6
+South skid window, mean (max)          711.6 (955.6)   450.1 (606.7)
+=====================================  ==============  ==============
+
+One south skid register that the placer put in the spine, 190 um from its
+window, hangs at the end of a chain of bisection nodes and arrives 277 ps
+after the mean; the bisection does not isolate such a register, and this
+was not changed. Global routing converged with 0 overflowed edges (25
+minutes on 4 threads); setup after the stage's repair was -188.0 ps (TNS
+-19.93 ns) and hold -123.0 ps, against -133.3 ps (TNS -3.86 ns) for top run
+19b. The worst setup path at that stage runs through a BUFx3 in
+``u_merge`` whose wire carries 712 ps of slew after the stage's repair.
+
+Top run 22 routed with 0 violations (55 minutes on 10 threads). The final
+report's drop analysis found both rails connected. Its first whole
+``signoff run`` then failed LVS on the supply ports: with the stray M4 pins
+gone, VDD and VSS had no pin at all, since the grid's M9 straps stop short
+of the die's edge and the grid definition's M9 pins were never made.
+``global_place.tcl`` now puts a pin of each rail on each of its M9 straps (86
+each), and the same code was run on top run 22's final database before its
+GDS was merged again (``6_final.odb`` and ``6_final.def`` rewritten; no wire
+changed). The second whole run, ``signoff run signoff/mvs_top.toml
+--record``, said SIGNOFF OPEN (not signed off) with 26 checks passed,
+grid, ir and lvs among them, and slack, clocks and electrical open, each
+under a row of ``signoff/pending``:
+
+====================================  ===================  ===================
+Sign-off figure                       Top run 19b          Top run 22
+====================================  ===================  ===================
+Setup at SS (ps)                      -126.1 (214)         -128.0 (158)
+Setup TNS at SS (ns)                  -10.40               -8.08
+Hold at FF (ps)                       -122.8 (678)         -93.5 (497)
+Port skew at SS (ps)                  274.9 (99 of 665)    294.5 (203 of 665)
+Clock slew at TT (ps)                 87.4 (1 pin)         116.4 (24 pins)
+Slew pins over 320 ps at SS           22                   25
+Router violations                     0                    0
+LVS open nets                         2                    0
+IR drop VDD / VSS                     no figure            1.21% / 1.51%
+Cell area (um2)                       6,098                6,091
+====================================  ===================  ===================
+
+The worst hold path is no longer a scan-in pin inside a port group or the
+SRAM write data of bank 0 but a document port input: ``doc_data[248]`` to
+its port register at FF, whose input hold budget counts from the mean
+register arrival while the register is clocked after it. The other 496
+misses were not sorted by kind. The
+port skew is one south skid register that the placer put in the spine,
+190 um from its window, at the end of a chain of bisection nodes (+294.5 ps
+at SS); the skid windows themselves lie 30 to 35 ps after the mean. The
+worst clock slew pin is a link register, ``g_link[2].up_word_q[38]``; the
+cause of the 24 pins was not traced. The worst setup path runs from
+``port_q[264]``, a field of the beat in the port register, through the load
+enable to ``port_q[2]`` in the north window: the load enable still runs out
+to the muxes beside the west pins.
+
+Not run: the routed repair at the top (hold, slew; on top run 19b it added
+6,875 cells, and its detailed route of 10,645 nets was stopped at the end of
+a session with 106,369 violations in its first pass), and a bisection that
+isolates a register far from its group. The supply pins of top run 22 were
+added to its final database by script, not by its own placement stage.

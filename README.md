@@ -12,7 +12,7 @@ and a 100 MHz register ring carries the settings.
 
 ![Routed top level](runs/mvs_top_routed_small.png)
 
-The routed top with the lanes' layout merged (top run 19b): four
+The routed top with the lanes' layout merged (top run 22): four
 lanes two a side of the spine, the score banks and staging macros in two
 tiers, the core logic in the central column.
 
@@ -39,15 +39,15 @@ are in `runs/`.
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
-| Top global route | no overflow | 0 | top runs 10 to 19b |
-| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -126.1 ps (214 endpoints, the document port registers) | signoff, lane run 10 after five repair rounds, top run 19b |
-| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -122.8 ps at FF (678 endpoints, scan-in pins in the port groups; top run 16: -277.2 ps), no routed repair at the top yet | as above |
-| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 274.9 ps on 99 of 665 (the south skid window's registers; top run 16: 174.9 ps on 6) | signoff clocks, as above |
-| Router violations | none | lane 0; top 0 (top run 16: 12) | as above |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.31%, VSS 1.51% on top run 19b without two stray M4 supply pins, which the flow now removes (its own run has the rails cut there); sum 1.80% and 1.95% | signoff ir, lane run 10 repaired, top run 19b (`runs/closure.rst`, Section 13) |
+| Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, overflowed and were stopped) | top runs 10 to 19b and 22 |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -128.0 ps (158 endpoints, the document port's load-enable paths; top run 19b: -126.1 ps on 214) | signoff, lane run 10 after five repair rounds, top run 22 |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -93.5 ps at FF (497 endpoints, worst a document port input; top run 19b: -122.8 ps on 678; top run 16: -277.2 ps), no routed repair at the top yet | as above |
+| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 294.5 ps on 203 of 665 (worst one south skid register placed 190 um from its window; the skid windows 30 to 35 ps after the mean; top run 19b: 274.9 ps on 99) | signoff clocks, as above |
+| Router violations | none | lane 0; top 0, LVS clean (top run 16: 12 violations) | as above |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top run 22 (`runs/closure.rst`, Section 14) |
 | Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached | `runs/eco.rst` Sections 11 and 12 |
 | Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top ECO not run | `eco/check_swap.sh`, `runs/eco.rst` |
-| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.7 mW with four lanes (top run 19b) | signoff power |
+| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.9 mW with four lanes (top run 22) | signoff power |
 
 ## State
 
@@ -63,32 +63,40 @@ put the last three FF clock-slew pins at sign-off's 321.3 ps, and routed
 their clock net again on M5 and M6. The committed lane flow from a clean
 start (lane run 13, `runs/closure.rst` Section 12) now routes with 0
 violations and setup +21.5 ps, with hold at -85.8 ps before any routed
-repair; the repair rounds were not run on it, so the lane in sign-off is not
-yet rebuilt from committed files alone.
+repair; after two of its five repair rounds it stood at setup +14.8 ps and
+hold +5.9 ps with 9 slew pins, and the rest was not finished, so the lane in
+sign-off is not yet rebuilt from committed files alone.
 
-The top is top run 19b (`runs/closure.rst` Section 13): top run 17's
-placement with a clock tree of the top's own (a repeated trunk from the
-`clk` port, clock gates hung at their registers' aim, a final trim, skid
-enables clocked 35 ps late) and the document port's load-enable tree
-rebuilt before global routing. It routed with 0 violations in 73 minutes.
-Its whole run said SIGNOFF FAIL; against top run 16, hold went from -277.2
-to -122.8 ps (FF, 678 endpoints, scan-in pins inside the port groups), LVS
-from 1,122 open nets to 2, routing from 12 violations to none, and setup
-stays at -126.1 ps at SS (214 endpoints, document port registers). The two
-open nets and the grid's two cut-off shapes are one VDD and one VSS pin that
-the pin placer put on M4 at the south-east corner; the flow now removes
-them, and on a copy without them grid passes and the drop is VDD 1.31% and
-VSS 1.51% against 2%.
+The top is top run 22 (`runs/closure.rst` Section 14): top run 17's
+placement with the stray supply pins removed, the top's own clock tree (a
+repeated trunk from the `clk` port, clock gates hung at their registers'
+aim, feeds of macros, gates and port groups repeated as they are aimed, a
+final trim that now takes the port registers under gates) and the document
+port's load-enable tree rebuilt before global routing. It routed with 0
+violations. Its whole `signoff run signoff/mvs_top.toml --record` said
+SIGNOFF OPEN (not signed off) with 26 checks passed: routing, DRC, LVS, grid and IR now pass
+(VDD 1.21%, VSS 1.51% against 2%; each rail has a pin on each of its M9
+straps, added to the routed database by the same code that the placement
+stage now runs), and setup (-128.0 ps at SS), hold (-93.5 ps at FF), port
+skew, clock slew and pin slew stay open.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Top setup, -126.1 ps at SS: input and load-enable paths of the document
-  port registers, which the derates on a 650 ps clock latency (set by the
-  lanes' 310 ps) cost about 80 ps each.
-* Top hold, -97.6 to -122.8 ps on 678 endpoints at FF, and 22 slew pins
-  (worst 682.8 ps on a port-group feed that has no repeaters): the routed
-  repair has not been run at the top.
-* The supply pins above, removed in the flow but not yet in a routed top.
+* Top setup, -128.0 ps at SS: the document port's load enable runs 330 um
+  out to the input muxes that the placer puts beside the west pins, and
+  back. Moving each port bit to the spine met setup at placement (-23.6 ps
+  to -0.9 ps) but overflowed global routing at the north-west lane's corner
+  (top runs 20 and 21), so that move is off (`DOC_PORT_AT_SPINE`).
+* Top hold, -93.5 ps on 497 endpoints at FF (document port inputs), 25
+  slew pins and 24 clock slew pins: the routed repair has not been run at
+  the top.
+* Top port skew, 294.5 ps: one south skid register 190 um from its window
+  at the end of a chain of bisection nodes; the skid windows 30 to 35 ps
+  after the mean.
+* Lane run 13 (the committed lane flow from a clean start) reached setup
+  +14.8 ps and hold +5.9 ps after two of its five repair rounds, with 9 slew
+  and 3 capacitance pins; the rest of its rounds and its `signoff run` were
+  not finished.
 * Kit-update ECO: the lane's signs off (`signoff run
   signoff/mvs_lane_eco.toml --record`, SIGNOFF PASS with 29 checks: 82
   banned instances swapped and none left, setup +11.2 ps at SS, hold +4.8 ps
