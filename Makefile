@@ -10,8 +10,12 @@ export FLOW_HOME NUM_CORES
 LANE_RESULTS = build/mvs_lane/results/asap7/mvs_lane/base
 LANE_REPAIR  = build/mvs_lane/repair/results/asap7/mvs_lane/eco
 TOP_RESULTS  = build/mvs_top/results/asap7/mvs_top/base
+TOP_REPAIR   = build/mvs_top/repair/results/asap7/mvs_top/eco
+# Hold buffers of the top's ECO, as a share of the instances: the resizer's
+# default of 20% added 6,756 on top run 19b, whose route did not converge.
+TOP_HOLD_BUFFER_PERCENT ?= 2
 
-.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds lane-repair top-gds handoff handoff-frozen \
+.PHONY: ci bench cases lane-synth lane-place top-synth top-place lane-gds lane-repair top-gds top-repair handoff handoff-frozen \
         early check-floorplan mutants signoff clean pictures kit-update eco-lane eco-top
 
 # =============================================================================
@@ -64,6 +68,17 @@ lane-repair:
 
 top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish
+	$(MAKE) top-repair
+
+# The routed top takes one round on its extracted parasitics, which mends the
+# port groups' clock feeds (eco/clock_feeds.tcl) and routes them again. Setup,
+# hold and slew are repaired by the kit-update ECO (eco-top) on the updated
+# kit; a second round on the installed kit has not been run.
+top-repair:
+	ECO_KIT=installed ECO_CLOCK_FEEDS=1 LANE_ECO_VIEWS=build/mvs_lane/views \
+	    eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/mvs_top/repair_1
+	rm -rf build/mvs_top/repair
+	cp -r build/mvs_top/repair_1 build/mvs_top/repair
 
 handoff:
 	scripts/handoff.sh
@@ -79,7 +94,8 @@ eco-lane:
 	ECO_KIT=derived ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane $(LANE_REPAIR)/6_final.odb build/eco/mvs_lane
 
 eco-top:
-	ECO_KIT=derived LANE_ECO_VIEWS=build/eco/mvs_lane/views eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/eco/mvs_top
+	ECO_KIT=derived ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) LANE_ECO_VIEWS=build/eco/mvs_lane/views \
+	    eco/eco.sh mvs_top $(TOP_REPAIR)/6_final.odb build/eco/mvs_top
 
 # =============================================================================
 # Checks
@@ -101,7 +117,7 @@ kit-update:
 
 pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_REPAIR)/6_final.gds runs/mvs_lane_routed.png:1000
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.gds runs/mvs_top_routed.png:1600 \
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_REPAIR)/6_final.gds runs/mvs_top_routed.png:1600 \
 	    runs/mvs_top_routed_small.png:800
 
 signoff:

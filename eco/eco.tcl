@@ -148,6 +148,16 @@ close $stream
 step "[dict size $free_drivers] drivers of slew misses within $::env(ECO_SLEW_MARGIN) ps left free,\
     [dict size $clock_nets] clock nets to route again"
 
+# A clock round (ECO_CLOCK_FEEDS = 1, the top on the installed kit) mends the
+# port groups' feeds alone (eco/clock_feeds.tcl) and leaves every other cell
+# locked. Its timing is read on placement parasitics, so setup, hold and slew
+# are left to the next round, which reads the extracted wires of this round's
+# route.
+set clock_round [expr {[info exists ::env(ECO_CLOCK_FEEDS)] && $::env(ECO_CLOCK_FEEDS) eq "1"}]
+if {$clock_round} {
+    set free_drivers {}
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $free_drivers [$inst getName]]} continue
@@ -156,6 +166,13 @@ foreach inst [$block getInsts] {
         dict set locked [$inst getName] [[$inst getMaster] getName]
     }
 }
+
+if {$clock_round} {
+    if {[dict size $swapped] > 0} {
+        fail "a clock round runs on the installed kit only"
+    }
+    source $repo/eco/clock_feeds.tcl
+} else {
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 step "design repaired"
@@ -226,8 +243,25 @@ foreach name [dict keys $free_drivers] {
 step "$split nets of slew misses split"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -repair_tns 100 -verbose
 step "setup repaired"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# ECO_HOLD_SKIP_PORTS names input ports whose hold misses this repair leaves
+# alone: at the top, the document port's inputs miss hold because their port
+# registers are clocked after the mean, and buffering each of them near the
+# west pins (6,756 buffers on top run 19b) left a route that did not converge.
+# The exception is made in this session only; the reports after the route
+# read the level's own SDC. ECO_HOLD_BUFFER_PERCENT bounds the hold buffers as
+# a share of the instances (the resizer's default is 20).
+set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN) -verbose]
+if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] && $::env(ECO_HOLD_BUFFER_PERCENT) ne ""} {
+    lappend hold_args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
+}
+if {[info exists ::env(ECO_HOLD_SKIP_PORTS)] && $::env(ECO_HOLD_SKIP_PORTS) ne ""} {
+    set skipped [get_ports $::env(ECO_HOLD_SKIP_PORTS)]
+    set_false_path -hold -from $skipped
+    step "hold of [llength $skipped] input ports left out of the repair"
+}
+repair_timing -hold {*}$hold_args
 step "hold repaired"
+}
 
 # =============================================================================
 # Rail ends
@@ -338,6 +372,9 @@ dict for {name entry} $before {
     } elseif {$new_pins ne $pins && [lsort [dict values $new_pins]] eq [lsort [dict values $pins]]} {
         # The same nets on other pins of the cell
         set kind rewired
+    } elseif {$new_pins ne $pins} {
+        # A pin on another net (a register hung on a new clock feed)
+        set kind reconnected
     } else {
         continue
     }
@@ -361,7 +398,7 @@ dict for {name terminals} $after_nets {
 }
 foreach change $changes {
     lassign $change name kind
-    if {$kind ni {resized moved rewired added}} {
+    if {$kind ni {resized moved rewired reconnected added}} {
         continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
@@ -372,7 +409,7 @@ foreach change $changes {
     }
 }
 
-set counts [dict create swapped 0 resized 0 added 0 removed 0 moved 0 rewired 0]
+set counts [dict create swapped 0 resized 0 added 0 removed 0 moved 0 rewired 0 reconnected 0]
 foreach change $changes {
     dict incr counts [lindex $change 1]
 }

@@ -24,7 +24,7 @@ case $source_name in
         ;;
     frozen)
         lane_results=${HANDOFF_LANE:-build/mvs_lane/repair/results/asap7/mvs_lane/eco}
-        top_results=${HANDOFF_TOP:-build/mvs_top/results/asap7/mvs_top/base}
+        top_results=${HANDOFF_TOP:-build/mvs_top/repair/results/asap7/mvs_top/eco}
         export ECO_KIT_DIR=$FLOW_HOME/platforms/asap7
         ;;
     *) echo "handoff: FAIL, the databases are eco or frozen, not $source_name"; exit 1 ;;

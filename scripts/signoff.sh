@@ -3,9 +3,11 @@
 # signoff.sh  Both levels to GDS, then sign-off and own checks
 # -----------------------------------------------------------------------------
 # Usage: scripts/signoff.sh
-# Builds the lane and the top from their sources to GDS, runs signoff on each
-# level, then the project's own checks. Exits non-zero unless every level says
-# SIGNOFF PASS and every own check passes.
+# Builds the lane and the top from their sources to GDS with their routed
+# repairs, takes the kit update by ECO at both levels, runs signoff on the four
+# configurations (mvs_lane, mvs_top, mvs_lane_eco, mvs_top_eco), then the
+# project's own checks, and builds the hand-off views. Exits non-zero unless
+# every configuration says SIGNOFF PASS and every own check passes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +40,9 @@ signed_off() {
 
 lane=build/mvs_lane/results/asap7/mvs_lane/base
 lane_final=build/mvs_lane/repair/results/asap7/mvs_lane/eco
-top=build/mvs_top/results/asap7/mvs_top/base
+top=build/mvs_top/repair/results/asap7/mvs_top/eco
+lane_eco=build/eco/mvs_lane/results/asap7/mvs_lane/eco
+top_eco=build/eco/mvs_top/results/asap7/mvs_top/eco
 mkdir -p build/make_signoff
 
 # =============================================================================
@@ -55,7 +59,18 @@ step "signoff mvs_lane" signed_off build/make_signoff/mvs_lane.log signoff/mvs_l
 # =============================================================================
 
 step "flow mvs_top to GDS" scripts/flow_stage.sh mvs_top finish
+step "routed repair mvs_top" make top-repair
 step "signoff mvs_top" signed_off build/make_signoff/mvs_top.log signoff/mvs_top.toml
+
+# =============================================================================
+# Kit update by ECO
+# =============================================================================
+
+step "derived kit" make kit-update
+step "kit-update ECO mvs_lane" make eco-lane
+step "signoff mvs_lane_eco" signed_off build/make_signoff/mvs_lane_eco.log signoff/mvs_lane_eco.toml
+step "kit-update ECO mvs_top" make eco-top
+step "signoff mvs_top_eco" signed_off build/make_signoff/mvs_top_eco.log signoff/mvs_top_eco.toml
 
 # =============================================================================
 # Own checks
@@ -101,9 +116,23 @@ step "flat timing" scripts/flat_timing.sh
 step "kit update capacitance mvs_lane" kit_update $lane_final/6_final.odb constraints/mvs_lane.sdc
 step "kit update capacitance mvs_top" kit_update $top/6_final.odb constraints/mvs_top.sdc \
     build/mvs_top/lane/mvs_lane_slow.lib
+banned() {
+    DATABASE=$1 BANNED_LIST=build/kit_update/derived/banned_cells.tsv \
+        openroad -exit -no_splash -threads 1 scripts/banned_cells.tcl | tee "$2"
+    grep -q ': 0 banned instances' "$2"
+}
+step "banned cells mvs_lane_eco" banned $lane_eco/6_final.odb build/make_signoff/banned_lane.log
+step "banned cells mvs_top_eco" banned $top_eco/6_final.odb build/make_signoff/banned_top.log
+step "banned-cell count fails on a planted copy" eco/check_swap.sh $lane_eco/6_final.odb build/make_signoff/check_swap
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+
+step "hand-off views from the ECO databases" make handoff
 
 echo
-for log in build/make_signoff/mvs_lane.log build/make_signoff/mvs_top.log; do
+for log in build/make_signoff/{mvs_lane,mvs_top,mvs_lane_eco,mvs_top_eco}.log; do
     [ -f "$log" ] && echo "$(basename "$log" .log): $(tail -n 1 "$log")"
 done
 for name in "${failures[@]}"; do

@@ -5,10 +5,12 @@
 include = ["signoff/mvs_top.limits.toml", "signoff/mvs_top.power.toml"]
 design  = "design.json"
 
+# The frozen top is the flow's routed top after its repair round (make
+# top-repair), which mends the port groups' clock feeds.
 [files]
 synth = "build/mvs_top/results/asap7/mvs_top/base/1_2_yosys.v"
-odb   = "build/mvs_top/results/asap7/mvs_top/base/6_final.odb"
-gds   = "build/mvs_top/results/asap7/mvs_top/base/6_final.gds"
+odb   = "build/mvs_top/repair/results/asap7/mvs_top/eco/6_final.odb"
+gds   = "build/mvs_top/repair/results/asap7/mvs_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -8,7 +8,7 @@ design  = "design.json"
 # The closed database and the output folders of both ECOs (eco/eco.sh),
 # which -D start=... -D eco=... -D lane_eco=... point at trials instead
 [vars]
-start    = "build/mvs_top/results/asap7/mvs_top/base/6_final.odb"
+start    = "build/mvs_top/repair/results/asap7/mvs_top/eco/6_final.odb"
 eco      = "build/eco/mvs_top"
 lane_eco = "build/eco/mvs_lane"
 

@@ -31,5 +31,6 @@ cp "$VIEWS_DIR/mvs_lane.lef" "$VIEWS_DIR"/mvs_lane_{slow,fast}.{lib,clock} build
 rm -f build/mvs_top/lane/mvs_lane.gds
 if [ "$(basename "$database")" = 6_final.odb ]; then
     cp "$(dirname "$database")/6_final.gds" build/mvs_top/lane/mvs_lane.gds
+    cp "$(dirname "$database")/6_final.gds" "$VIEWS_DIR/mvs_lane.gds"
 fi
 echo "views from $DATABASE in $VIEWS_DIR"

@@ -1,0 +1,600 @@
+# -----------------------------------------------------------------------------
+# clock_feeds.tcl  Clock feeds of the top's port groups, mended on the routed top
+# -----------------------------------------------------------------------------
+
+# Sourced by eco/eco.tcl when ECO_CLOCK_FEEDS is 1, on the installed kit only,
+# with the routed database's extracted parasitics loaded, every placed cell
+# locked and the incremental global route open. It reads and changes $block
+# and adds each clock net whose pins it moves to clock_nets, which eco.tcl
+# routes again on the tree's layers.
+#
+# Sign-off of top run 22 put the document port's registers 27 to 121 ps after
+# the mean at SS (port skew 294.5 ps against 45.45), which is also the cause of
+# most of its 497 hold misses at FF: the inputs' hold budget counts from the
+# mean. Three causes, each mended here:
+#  1. Each long feed laid its repeaters on the straight L over a lane, and
+#     legalization pushed them to the lane's edge: one hop of 155 to 249 um
+#     stayed, up to 146 ps of wire at SS. The chain's repeaters are laid again
+#     along the shortest path around the macros, one every FEED_HOP_UM.
+#  2. A few skid registers that the placer put in the spine, far from their
+#     window, hang at the end of the window's bisection tree (up to +307 ps).
+#     Each such cluster gets a repeated feed of its own from the group's root.
+#  3. The groups were trimmed against placement parasitics. After 1 and 2,
+#     each group is trimmed again against the mean of the clk registers, with
+#     placement parasitics on all nets (the same estimate for the mean and the
+#     group), by taking trim buffers out or putting them in ahead of its root.
+# Setup, hold and slew are repaired in the next round, on the parasitics of
+# this round's route.
+
+source [file join [file dirname [info script]] .. flow mvs_top legal_path.tcl]
+
+set ::feed_hop_um 65.0
+set feed_long_um  120.0
+set stray_late_ps 60.0
+set stray_far_um  80.0
+set stray_join_um 30.0
+# Aim of each group against the mean of the clk registers at SS: skid
+# registers, whose setup paths have over 130 ps of slack, a little early for
+# their input hold; the document port's port registers, whose load-enable
+# paths miss setup, late, within the port skew limit of 45.45 ps; the other
+# groups at the mean.
+set aim_skid_ps  -10.0
+set aim_port_ps   25.0
+set aim_window_ps 12.0
+
+set ::repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::trim_master     [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {$::repeater_master eq "NULL" || $::trim_master eq "NULL"} {
+    fail "clock_feeds: no BUFx12 or BUFx4 master"
+}
+
+proc cf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc cf_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc cf_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc cf_um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc cf_touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::clock_nets [$net getName] 1
+        dict set ::clock_feed_nets [$net getName] 1
+    }
+}
+
+proc cf_is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The clock input of an instance: A of a buffer, CLK of a gate or register
+proc cf_clock_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
+}
+
+proc cf_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc cf_arrival {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        return ""
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+set ::clock_feed_nets {}
+set ::cf_added 0
+set cf_moved   0
+set cf_removed 0
+legal_path_grid $block 2.0 1.0
+
+# =============================================================================
+# Registers on clk and their mean arrival
+# =============================================================================
+
+# Root port of a clock net, through buffers, inverters and clock gates
+proc cf_root {net} {
+    if {[dict exists $::cf_root_of [$net getName]]} {
+        return [dict get $::cf_root_of [$net getName]]
+    }
+    set root ""
+    if {[llength [$net getBTerms]]} {
+        set root [[lindex [$net getBTerms] 0] getName]
+    } else {
+        set driver [cf_driver $net]
+        if {$driver ne "NULL"} {
+            set input [cf_clock_input [$driver getInst]]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set root [cf_root [$input getNet]]
+            }
+        }
+    }
+    dict set ::cf_root_of [$net getName] $root
+    return $root
+}
+set ::cf_root_of {}
+
+set clk_registers {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} continue
+    if {[cf_root [$clock_pin getNet]] eq "clk"} {
+        lappend clk_registers $clock_pin
+    }
+}
+
+proc cf_mean {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [cf_arrival $pin]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+set clk_mean [cf_mean $clk_registers]
+step [format "clock feeds: %d registers on clk, mean arrival %.1f ps (extracted)" [llength $clk_registers] $clk_mean]
+
+# =============================================================================
+# 2. Stray registers of the port groups
+# =============================================================================
+
+# A port group's bisection nodes are named clkbuf_port_gN_K. The group's root
+# is the net above its top node.
+proc cf_group_node {inst} {
+    return [regexp {^clkbuf_port_g([0-9]+)_[0-9]+$} [$inst getName]]
+}
+
+proc cf_group_root {net} {
+    while 1 {
+        set driver [cf_driver $net]
+        if {$driver eq "NULL" || ![cf_group_node [$driver getInst]]} {
+            return $net
+        }
+        set net [[cf_clock_input [$driver getInst]] getNet]
+    }
+}
+
+# Registers below a net, through buffers
+proc cf_registers_below {net} {
+    set registers {}
+    foreach load [cf_loads $net] {
+        set inst [$load getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend registers $load
+        } elseif {[cf_is_buffer $inst]} {
+            lappend registers {*}[cf_registers_below [[cf_output $inst] getNet]]
+        }
+    }
+    return $registers
+}
+
+# Groups: the root net above each port group's top node, found again in each
+# round since trims come and go above it
+proc cf_groups {block} {
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_port_g([0-9]+)_[0-9]+$} [$inst getName] -> number]} continue
+        dict set groups $number [cf_group_root [[cf_output $inst] getNet]]
+    }
+    return $groups
+}
+
+# A stray lies more than stray_far_um from the centre of its group's
+# registers and arrives more than stray_late_ps after the mean.
+set strays {}
+dict for {number root} [cf_groups $block] {
+    set registers [cf_registers_below $root]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $registers {
+        lassign [cf_xy $pin] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $registers]}]
+    set cy [expr {$sum_y / [llength $registers]}]
+    foreach pin $registers {
+        lassign [cf_xy $pin] x y
+        set arrival [cf_arrival $pin]
+        if {$arrival eq "" || $arrival - $clk_mean < $stray_late_ps} continue
+        if {[cf_um [expr {abs($x - $cx) + abs($y - $cy)}]] <= $stray_far_um} continue
+        lappend strays [list $pin $root $x $y]
+    }
+}
+
+# Clusters within stray_join_um of their first register, under one root
+set clusters {}
+foreach stray $strays {
+    lassign $stray pin root x y
+    set joined 0
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+        lassign [lindex $clusters $k] cluster_root cx cy pins
+        if {$cluster_root eq $root && [cf_um [expr {abs($x - $cx) + abs($y - $cy)}]] <= $stray_join_um} {
+            lappend pins $pin
+            lset clusters $k [list $cluster_root $cx $cy $pins]
+            set joined 1
+            break
+        }
+    }
+    if {!$joined} {
+        lappend clusters [list $root $x $y [list $pin]]
+    }
+}
+
+# A chain of repeaters from a net's driver along the legal path to (x, y);
+# returns the chain's last net
+proc cf_chain {block feed x y stem} {
+    set driver [cf_driver $feed]
+    lassign [cf_xy $driver] x0 y0
+    set path  [legal_path $x0 $y0 $x $y]
+    set count [expr {max(0, int(ceil([cf_um [legal_path_length $path]] / $::feed_hop_um)) - 1)}]
+    set index 0
+    foreach point [legal_path_spread $path $count] {
+        incr index
+        set repeater [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_$index"]
+        $repeater setLocation {*}$point
+        $repeater setPlacementStatus PLACED
+        [$repeater findITerm A] connect $feed
+        cf_touch $feed
+        set feed [odb::dbNet_create $block "clknet_${stem}_$index"]
+        $feed setSigType CLOCK
+        [$repeater findITerm Y] connect $feed
+        incr ::cf_added
+    }
+    return $feed
+}
+
+set cluster_index 0
+foreach cluster $clusters {
+    lassign $cluster root x y pins
+    incr cluster_index
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [cf_xy $pin] px py
+        incr sum_x $px
+        incr sum_y $py
+        cf_touch [$pin getNet]
+        $pin disconnect
+    }
+    set cx [expr {$sum_x / [llength $pins]}]
+    set cy [expr {$sum_y / [llength $pins]}]
+    set stem "stray_$cluster_index"
+    set feed [cf_chain $block $root $cx $cy $stem]
+    set leaf [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_leaf"]
+    $leaf setLocation $cx $cy
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $feed
+    cf_touch $feed
+    set net [odb::dbNet_create $block "clknet_${stem}_leaf"]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    cf_touch $net
+    incr ::cf_added
+    step [format "clock feeds: %d registers at (%.1f, %.1f) hung on a feed of their own from %s" \
+        [llength $pins] [cf_um $cx] [cf_um $cy] [$root getName]]
+}
+
+# Bisection nodes left without loads go, up their branch
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![cf_group_node $inst]} continue
+        set net [[cf_output $inst] getNet]
+        if {$net ne "NULL" && [llength [cf_loads $net]] > 0} continue
+        set input [cf_clock_input $inst]
+        cf_touch [$input getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            dict unset ::clock_nets [$net getName]
+            dict unset ::clock_feed_nets [$net getName]
+            odb::dbNet_destroy $net
+        }
+        incr cf_removed
+        set again 1
+    }
+}
+
+# =============================================================================
+# 1. Long feeds
+# =============================================================================
+
+# A feed chain is a run of single-load buffers named clkbuf_STEM_K, K = 1, 2,
+# ..., that tree_hooks made from a tap towards a macro, a gate or a group.
+proc cf_stem {inst} {
+    if {[regexp {^clkbuf_((?:port_feed|gate|macro)_.+)_([0-9]+)$} [$inst getName] -> stem index]} {
+        return $stem
+    }
+    return ""
+}
+
+set chains {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [cf_driver $net]
+    set loads  [cf_loads $net]
+    if {$driver eq "NULL" || [llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    lassign [cf_xy $driver] dx dy
+    lassign [cf_xy $load] lx ly
+    if {[cf_um [expr {abs($lx - $dx) + abs($ly - $dy)}]] <= $feed_long_um} continue
+    set stem [cf_stem [$driver getInst]]
+    if {$stem eq ""} {
+        set stem [cf_stem [$load getInst]]
+    }
+    if {$stem eq "" || [dict exists $chains $stem]} continue
+
+    # Up from the hop to the first repeater, down to the last
+    set first [expr {[cf_stem [$driver getInst]] eq $stem ? [$driver getInst] : [$load getInst]}]
+    while 1 {
+        set up [cf_driver [[cf_clock_input $first] getNet]]
+        if {$up eq "NULL" || [cf_stem [$up getInst]] ne $stem} break
+        set first [$up getInst]
+    }
+    set repeaters [list $first]
+    set last $first
+    while 1 {
+        set out_loads [cf_loads [[cf_output $last] getNet]]
+        if {[llength $out_loads] != 1 || [cf_stem [[lindex $out_loads 0] getInst]] ne $stem} break
+        set last [[lindex $out_loads 0] getInst]
+        lappend repeaters $last
+    }
+    set start_pin [cf_driver [[cf_clock_input $first] getNet]]
+    set end_pin   [lindex [cf_loads [[cf_output $last] getNet]] 0]
+    dict set chains $stem [list $repeaters $start_pin $end_pin]
+}
+
+dict for {stem chain} $chains {
+    lassign $chain repeaters start_pin end_pin
+    lassign [cf_xy $start_pin] x0 y0
+    lassign [cf_xy $end_pin] x1 y1
+    set path   [legal_path $x0 $y0 $x1 $y1]
+    set length [cf_um [legal_path_length $path]]
+    set count  [expr {max([llength $repeaters], int(ceil($length / $::feed_hop_um)) - 1)}]
+
+    # Repeaters that the path needs beyond the chain's go in at its end
+    set last [lindex $repeaters end]
+    for {set extra [expr {[llength $repeaters] + 1}]} {$extra <= $count} {incr extra} {
+        set out_net [[cf_output $last] getNet]
+        set repeater [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_eco$extra"]
+        $repeater setLocation $x1 $y1
+        $repeater setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "clknet_${stem}_eco$extra"]
+        $net setSigType CLOCK
+        $end_pin disconnect
+        [$repeater findITerm A] connect $out_net
+        [$repeater findITerm Y] connect $net
+        $end_pin connect $net
+        cf_touch $net
+        lappend repeaters $repeater
+        set last $repeater
+        incr ::cf_added
+    }
+
+    set longest 0.0
+    foreach repeater $repeaters point [legal_path_spread $path [llength $repeaters]] {
+        $repeater setPlacementStatus PLACED
+        $repeater setLocation {*}$point
+        cf_touch [[cf_clock_input $repeater] getNet]
+        cf_touch [[cf_output $repeater] getNet]
+        incr cf_moved
+    }
+    step [format "clock feeds: %s, %d repeaters along %.0f um around the macros" $stem [llength $repeaters] $length]
+}
+
+# =============================================================================
+# 3. Group trims
+# =============================================================================
+
+# The trim buffers of a group sit in a run ahead of its root net (port groups:
+# clkbuf_port_trim_N_K; gated groups: clkbuf_final_trim_* or clkbuf_gate_trim_*).
+proc cf_trims {root} {
+    set trims {}
+    set net $root
+    while 1 {
+        set driver [cf_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match *trim* [$inst getName]] || ![cf_is_buffer $inst]} break
+        lappend trims $inst
+        set net [[cf_clock_input $inst] getNet]
+    }
+    return $trims
+}
+
+# The root of the tree's trunk and root chain: a run of buffers whose taps
+# differ by about 25 ps at SS each (clkbuf_trunk_clk_K, clkbuf_root_clk_K)
+proc cf_trunk_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_(trunk|root)_clk_[0-9]+$} [$inst getName]]} continue
+        lappend nets [[cf_output $inst] getNet]
+    }
+    return $nets
+}
+
+# A group whose trims are all out and that is still late is fed from an
+# earlier net of the root chain: the tap buffer of its feed takes that net.
+proc cf_retap {root miss} {
+    set net $root
+    set tap ""
+    for {set depth 0} {$depth < 30} {incr depth} {
+        set driver [cf_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match clkbuf_tap_* [$inst getName]]} {
+            set tap $inst
+            break
+        }
+        set input [cf_clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$tap eq ""} {
+        return ""
+    }
+    set input   [cf_clock_input $tap]
+    set current [cf_arrival [cf_driver [$input getNet]]]
+    set want    [expr {$current - $miss}]
+    set best ""
+    set best_error Inf
+    foreach candidate [cf_trunk_nets [ord::get_db_block]] {
+        set arrival [cf_arrival [cf_driver $candidate]]
+        if {$arrival eq ""} continue
+        if {abs($arrival - $want) < $best_error} {
+            set best $candidate
+            set best_error [expr {abs($arrival - $want)}]
+        }
+    }
+    if {$best eq "" || $best eq [$input getNet]} {
+        return ""
+    }
+    set old [$input getNet]
+    $input disconnect
+    $input connect $best
+    cf_touch $old
+    cf_touch $best
+    return "[$tap getName] from [$old getName] to [$best getName]"
+}
+
+proc cf_remove_buffer {inst} {
+    set input_net  [[cf_clock_input $inst] getNet]
+    set output_net [[cf_output $inst] getNet]
+    set loads [cf_loads $output_net]
+    odb::dbInst_destroy $inst
+    foreach load $loads {
+        $load disconnect
+        $load connect $input_net
+    }
+    dict unset ::clock_nets [$output_net getName]
+    dict unset ::clock_feed_nets [$output_net getName]
+    odb::dbNet_destroy $output_net
+    cf_touch $input_net
+    return $input_net
+}
+
+proc cf_insert_trim {block root name} {
+    set driver [cf_driver $root]
+    lassign [cf_xy $driver] x y
+    set trim [odb::dbInst_create $block $::trim_master $name]
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_$name"]
+    $net setSigType CLOCK
+    foreach load [cf_loads $root] {
+        $load disconnect
+        $load connect $net
+    }
+    [$trim findITerm A] connect $root
+    [$trim findITerm Y] connect $net
+    cf_touch $root
+    cf_touch $net
+    return $net
+}
+
+# Delay of one trim buffer, with its wire, at SS
+set trim_ps 26.0
+set cf_trims_in  0
+set cf_trims_out 0
+set cf_retaps {}
+foreach round {1 2} {
+    estimate_parasitics -placement
+    set mean [cf_mean $clk_registers]
+    set rows {}
+    dict for {number root} [cf_groups $block] {
+        set registers [cf_registers_below $root]
+        if {![llength $registers]} continue
+        set name [[[lindex $registers 0] getInst] getName]
+        if {[string match u_doc_in/skid_* $name]} {
+            set offset $aim_skid_ps
+        } elseif {[string match u_doc_in/port_q* $name]} {
+            set offset $aim_port_ps
+        } else {
+            set offset 0.0
+        }
+        set miss [expr {[cf_mean $registers] - $mean - $offset}]
+        lappend rows [format "g%s %+.0f" $number [expr {$miss + $offset}]]
+        if {abs($miss) <= $aim_window_ps} continue
+        set count [expr {int(round(abs($miss) / $trim_ps))}]
+        if {$miss > 0} {
+            set trims [cf_trims $root]
+            set out [expr {min($count, [llength $trims])}]
+            for {set k 0} {$k < $out} {incr k} {
+                cf_remove_buffer [lindex $trims $k]
+                incr cf_trims_out
+            }
+            if {$out < $count} {
+                set moved [cf_retap [lindex [dict get [cf_groups $block] $number]] \
+                    [expr {$miss - $out * $trim_ps}]]
+                if {$moved ne ""} {
+                    lappend cf_retaps "g$number: $moved"
+                }
+            }
+        } else {
+            set net $root
+            for {set k 0} {$k < $count} {incr k} {
+                set net [cf_insert_trim $block $net "clkbuf_eco_trim_g${number}_${round}_$k"]
+                incr cf_trims_in
+            }
+        }
+    }
+    step [format "clock feeds: round %d, groups against the mean at SS (placement parasitics): %s" $round [join $rows ", "]]
+}
+foreach retap $cf_retaps {
+    step "clock feeds: tap of $retap"
+}
+estimate_parasitics -placement
+set rows {}
+dict for {number root} [cf_groups $block] {
+    set registers [cf_registers_below $root]
+    if {![llength $registers]} continue
+    lappend rows [format "g%s %+.0f" $number [expr {[cf_mean $registers] - [cf_mean $clk_registers]}]]
+}
+step [format "clock feeds: after, groups against the mean at SS (placement parasitics): %s" [join $rows ", "]]
+step [format "clock feeds: %d repeaters moved, %d cells added, %d nodes removed, %d trims out, %d trims in, %d clock nets to route again" \
+    $cf_moved $::cf_added $cf_removed $cf_trims_out $cf_trims_in [dict size $::clock_feed_nets]]
