@@ -393,7 +393,10 @@ dict for {stem chain} $chains {
     lassign $chain repeaters start_pin end_pin
     lassign [cf_xy $start_pin] x0 y0
     lassign [cf_xy $end_pin] x1 y1
-    set path   [legal_path $x0 $y0 $x1 $y1]
+    if {[catch {legal_path $x0 $y0 $x1 $y1} path]} {
+        step "clock feeds: $stem left as it is, $path"
+        continue
+    }
     set length [cf_um [legal_path_length $path]]
     set count  [expr {max([llength $repeaters], int(ceil($length / $::feed_hop_um)) - 1)}]
 

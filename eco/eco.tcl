@@ -259,8 +259,16 @@ if {[info exists ::env(ECO_HOLD_SKIP_PORTS)] && $::env(ECO_HOLD_SKIP_PORTS) ne "
     set_false_path -hold -from $skipped
     step "hold of [llength $skipped] input ports left out of the repair"
 }
-repair_timing -hold {*}$hold_args
-step "hold repaired"
+# The resizer stops with RSZ-0060 once the bound is reached; the buffers that
+# it has put in stay, and the misses left are reported after the route.
+if {[catch {repair_timing -hold {*}$hold_args} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        fail "hold repair: $message"
+    }
+    step "hold repair stopped at its bound of $::env(ECO_HOLD_BUFFER_PERCENT)% of the instances"
+} else {
+    step "hold repaired"
+}
 }
 
 # =============================================================================
@@ -398,7 +406,9 @@ dict for {name terminals} $after_nets {
 }
 foreach change $changes {
     lassign $change name kind
-    if {$kind ni {resized moved rewired reconnected added}} {
+    # A reconnected cell keeps its place and master: only the nets whose
+    # terminals changed, found above, are routed again.
+    if {$kind ni {resized moved rewired added}} {
         continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
