@@ -10,8 +10,13 @@
 # HALO_UM clear of every block and SRAM, and spread points evenly along it.
 
 # Grid of free squares: ::legal_path(step), (nx), (ny), (x0), (y0) and
-# ::legal_path_blocked(i,j) for each square that a macro covers
-proc ::legal_path_grid {block {step_um 2.0} {halo_um 1.0}} {
+# ::legal_path_blocked(i,j) for each square that a macro covers. Macros no
+# larger than MIN_BLOCK_UM on either side are left free when it is given: a
+# wire crosses an SRAM above M4, and a repeater that lands on one is
+# legalized to its edge. Blocking the staging SRAMs too, which stand 0.54 um
+# apart in a column beside the west lanes, closes the lanes' clock pins in a
+# pocket with no way to the spine at this grid's 2 um.
+proc ::legal_path_grid {block {step_um 2.0} {halo_um 1.0} {min_block_um 0.0}} {
     global legal_path legal_path_blocked
     array unset legal_path_blocked
     set die  [$block getDieArea]
@@ -22,9 +27,11 @@ proc ::legal_path_grid {block {step_um 2.0} {halo_um 1.0}} {
     set legal_path(y0)   [$die yMin]
     set legal_path(nx)   [expr {([$die xMax] - [$die xMin]) / $step}]
     set legal_path(ny)   [expr {([$die yMax] - [$die yMin]) / $step}]
+    set least [ord::microns_to_dbu $min_block_um]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
+        if {[$box getDX] <= $least || [$box getDY] <= $least} continue
         set i0 [expr {max(0, ([$box xMin] - $halo - $legal_path(x0)) / $step)}]
         set i1 [expr {min($legal_path(nx) - 1, ([$box xMax] + $halo - $legal_path(x0)) / $step)}]
         set j0 [expr {max(0, ([$box yMin] - $halo - $legal_path(y0)) / $step)}]

@@ -305,12 +305,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # Feed from a tap to a clock buffer or gate
-# Repeaters every repeater_um, first along x, then along y, made again each
-# time the tap moves, so that every aim is measured with the feed it keeps: a
-# macro feed aimed again from a tap 155 um away kept the chain of its first
-# tap, none, and the SRAM's clock came 150 ps late behind 237 ps of wire, and
-# the gates' and port groups' repeaters, added after their aim, put the north
-# skid window 33 ps past it (top runs 19b and 20).
+# Repeaters every repeater_um along the shortest path around the macros
+# (legal_path.tcl), made again each time the tap moves, so that every aim is
+# measured with the feed it keeps: a macro feed aimed again from a tap 155 um
+# away kept the chain of its first tap, none, and the SRAM's clock came 150 ps
+# late behind 237 ps of wire, and the gates' and port groups' repeaters, added
+# after their aim, put the north skid window 33 ps past it (top runs 19b and
+# 20). Repeaters laid on the straight L, first along x, then along y, fell on
+# the lanes, and legalization pushed them to a lane's edge: each of the
+# document port's long feeds kept one hop of 155 to 249 um, which came up to
+# 146 ps late once routed (top run 22).
+source [file join [file dirname $::env(POST_CTS_TCL)] legal_path.tcl]
+legal_path_grid $block 2.0 1.0 60.0
 set ::feed_chains [dict create]
 proc feed_chain {block tap input from_x from_y pin_x pin_y stem master repeater_um} {
     if {[dict exists $::feed_chains $stem]} {
@@ -323,17 +329,15 @@ proc feed_chain {block tap input from_x from_y pin_x pin_y stem master repeater_
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
-    set span    [ord::dbu_to_microns [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]]
+    set path    [legal_path $from_x $from_y $pin_x $pin_y]
+    set span    [ord::dbu_to_microns [legal_path_length $path]]
     set repeats [expr {int($span / $repeater_um)}]
     set feed    [[$tap findITerm Y] getNet]
-    for {set step 1} {$step <= $repeats} {incr step} {
-        set along  [expr {double($step) / ($repeats + 1) * (abs($pin_x - $from_x) + abs($pin_y - $from_y))}]
-        set x_move [expr {min($along, abs($pin_x - $from_x))}]
-        set y_move [expr {$along - $x_move}]
-        set x [expr {round($from_x + ($pin_x >= $from_x ? 1 : -1) * $x_move)}]
-        set y [expr {round($from_y + ($pin_y >= $from_y ? 1 : -1) * $y_move)}]
+    set step 0
+    foreach point [legal_path_spread $path $repeats] {
+        incr step
         set repeater [odb::dbInst_create $block $master "clkbuf_${stem}_$step"]
-        $repeater setLocation $x $y
+        $repeater setLocation {*}$point
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $feed
         set feed [odb::dbNet_create $block "clknet_${stem}_$step"]
