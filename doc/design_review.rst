@@ -20,7 +20,8 @@ check is top run 2 (see the run records). Rows R8, R9, R12, R14, R18 and R22
 were updated from the whole sign-off runs of lane run 7 and top run 13. Rows
 R23 to R39 come from a review of the routed databases of lane run 7 and top
 run 14, and their status is that of lane run 10 after its five repair
-rounds and of the latest top run that each row names, top run 22 where it
+rounds and of the latest top run that each row names, top run 22 or top
+repair 1 (top run 22 after the clock round of ``make top-repair``) where it
 is given (``runs/closure.rst``).
 
 .. list-table::
@@ -276,7 +277,7 @@ is given (``runs/closure.rst``).
        their own, fed at the mean of the other registers, with at most one
        gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``).
      - clocks (port skew) and slack at both levels
-     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 294.5 ps at SS on 203 of 665 port registers, worst one south skid register placed 190 um from its window at the end of a chain of bisection nodes, the skid windows 30 to 35 ps after the mean (top run 22; top run 19b: 274.9 ps on 99; top run 16: 174.9 ps on 6)
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 231.7 ps at SS on 19 of 665 port registers (top repair 1, the clock round of ``make top-repair``, which laid the port groups' feeds around the lanes and aimed the groups again, ``runs/closure.rst`` Section 15; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): 13 south skid registers behind two bisection nodes in the spine and 3 skid registers in the spine on a feed of their own
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -286,7 +287,7 @@ is given (``runs/closure.rst``).
        no register can hold it a cycle ahead. The skid register keeps three
        gates (R39).
      - setup at SS at the top
-     - open: -128.0 ps at SS on 158 endpoints (top run 22; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -127.4 ps at SS on 175 endpoints (top repair 1; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -295,7 +296,7 @@ is given (``runs/closure.rst``).
      - Macro and lane feeds are repeated every 70 um from a tap beside their
        driver, and gate cloning is off at both levels.
      - clocks (slew) at the top
-     - open: 116.4 ps at TT on 24 of 7,068 clock pins, worst a link register (top run 22; top run 19b: 87.4 ps on 1; top run 16: 154.7 ps on 22, was 296.1 ps on 102); the feeds of macros, gates and port groups are now repeated as aimed
+     - open: 116.4 ps at TT on 24 of 7,068 clock pins, worst a link register (top run 22 and top repair 1; top run 19b: 87.4 ps on 1; top run 16: 154.7 ps on 22, was 296.1 ps on 102); the feeds of macros, gates and port groups are now repeated as aimed, and laid around the lanes (top repair 1)
    * - R28
      - The top drops 4.10% (VSS) and 3.55% (VDD) against 2.0%, worst at
        ``u_lane3``.
@@ -317,7 +318,7 @@ is given (``runs/closure.rst``).
      - Hot spots removed at their cause (R35, R37, the lane's link strip);
        the pass limit (40 and 30) only guards the run time.
      - routing and lvs at both levels
-     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations (top run 22, and top run 19b after 9 passes; was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS passes with the supply pins on the M9 straps (top run 19b: 2 open nets at two stray M4 pins; top run 16: 1,122 at the lanes' pins)
+     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations (top run 22 and top repair 1, and top run 19b after 9 passes; was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS passes with the supply pins on the M9 straps (top run 19b: 2 open nets at two stray M4 pins; top run 16: 1,122 at the lanes' pins)
    * - R30
      - Slew misses on 52 (lane) and 136 (top) pins: repair buffers from
        placement drive wires that global routing lengthened.
@@ -400,4 +401,4 @@ is given (``runs/closure.rst``).
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -128.0 ps at SS on 158 endpoints (top run 22; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -127.4 ps at SS on 175 endpoints (top repair 1; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)

@@ -20,14 +20,33 @@ the scan ports lie on the south edge. The top routes on M1 to M7 and the lanes
 on M1 to M6. M8 and M9 carry power only.
 
 The ports, beats and registers are specified in "Bangkok-MVS Interface". The
-figures below come from the latest routed database of each level: lane run 10
-after its routed repair (the frozen lane) and top run 16. Neither level is
-signed off. Top run 16 was routed with the lane's abstract from its
-clock-tree stage, not with the final one, so it is no database for hand-off
-(Section 8). The kit-update ECO has run on the lane as a trial only and has
-not run on the top (Section 9).
+figures below come from the frozen database of each level and its whole
+sign-off run, and each names the run that gave it. The frozen lane is lane run
+10 after its five rounds of routed repair. The frozen top is top repair 1,
+which is top run 22 after the clock round of ``make top-repair``, in which the
+port groups' clock feeds were laid around the lanes and aimed again. Top
+repair 1 reads the frozen lane's views, and its sign-off found the lane's final
+LEF equal to the one that the top was laid out with. The state of each
+database is given below.
 
-The lanes are placed as follows in top run 16, so that their link pins face
+======================  =======================================  ================================
+Database                Run                                      Whole sign-off run
+======================  =======================================  ================================
+lane, frozen            lane run 10 after five repair rounds     SIGNOFF PASS, 28 checks passed
+lane, kit-update ECO    ECO on the frozen lane (Section 9)       SIGNOFF PASS, 29 checks passed
+top, frozen             top repair 1                             SIGNOFF OPEN, 26 checks passed
+======================  =======================================  ================================
+
+Top repair 1 is not signed off. Setup misses by 127.4 ps at SS on 175
+endpoints, the document port registers, whose load enable runs from the
+dispatch logic out to the input muxes beside the west pins and back. Hold
+misses by up to 62.4 ps at SS (23 endpoints) and 49.3 ps at FF (193
+endpoints), mostly on inputs of the document port (Section 4.1). The
+port-register skew and the clock slew are open as given in Section 2.1, and 24
+pins exceed the slew limit of 320 ps at SS. The top's kit-update ECO starts
+from top repair 1 (Section 9).
+
+The lanes are placed as follows in top repair 1, so that their link pins face
 the centre of the spine.
 
 ============  ==========  ===========  ===================
@@ -47,25 +66,28 @@ Instance      Position    Orientation  Origin (um)
 
 The three clocks are asynchronous to one another, and no phase or frequency
 relation between them is needed. They are listed below with the mean arrival
-at the port registers in the sign-off run of top run 16, from which every port
-budget of Section 4 is counted.
+at the port registers in the sign-off run of top repair 1, from which every
+port budget of Section 4 is counted.
 
 ==============  =========  ============  ==========================  ====================
 Clock pin       Period     Shift period  Mean arrival SS / TT / FF   Pin
 ==============  =========  ============  ==========================  ====================
-``clk``         909 ps     10 ns         529 / 402 / 331 ps          west, middle window
-``pt_clk``      1,000 ps   10 ns         279 / 216 / 181 ps          north
-``ring_clk``    10 ns      10 ns         244 / 187 / 156 ps          west, north window
+``clk``         909 ps     10 ns         639 / 481 / 392 ps          west, middle window
+``pt_clk``      1,000 ps   10 ns         291 / 226 / 190 ps          north
+``ring_clk``    10 ns      10 ns         242 / 186 / 155 ps          west, north window
 ==============  =========  ============  ==========================  ====================
 
 The constraints allow 27 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the chip's jitter. The chip's tree must bring each
 clock to the block's pin early by the mean arrival above, or the difference
-comes out of the external budgets. In top run 16 the ``pt_clk`` and
-``ring_clk`` port registers lie within 14.8 and 4.2 ps of their mean at SS.
-The ``clk`` port registers lie within 174.9 ps at SS, against the limit of
-45.45 ps, and every register over the limit is a link register of the late
-``u_lane2``.
+comes out of the external budgets. In top repair 1 the ``pt_clk`` and
+``ring_clk`` port registers lie within 16.3 and 5.7 ps of their mean at SS.
+The ``clk`` port registers lie within 231.7 ps at SS, against the limit of
+45.45 ps, and 19 of the 665 are over the limit (9 at TT, 5 at FF). Sixteen of
+them are south skid registers of the document port, the worst
+``u_doc_in/skid_south_q[51]``. The clock slew reaches 116.4 ps at TT on 24 of
+7,068 clock pins, against 60 ps, the worst at the link register
+``g_link[2].up_word_q[38]``.
 
 2.2 Resets
 ----------
@@ -104,7 +126,8 @@ domains leaves reset ("Bangkok-MVS Specification", Section 8.3).
 The supply nets are ``VDD`` and ``VSS``. The lanes have M1 and M2 rails and M5
 and M6 straps, with their supply pins on M6 (24 straps a rail at a 5.4 um
 pitch). The top adds rails and straps in the spine and a mesh on M7, M8 and M9
-over the whole die, which is joined to the M6 pins of the lanes.
+over the whole die, which is joined to the M6 pins of the lanes. In top repair
+1 each rail has a pin on every one of its M9 straps, 86 a rail.
 
 The grid is designed for supply fed along the M9 straps by bumps on a 50 um
 pitch. This is an assumption of the package. It must place the bumps of each
@@ -114,9 +137,10 @@ under its pad. A package with feeds at a wider spacing, or that leaves an edge
 further from its nearest bump, needs a new IR analysis.
 
 The drop analysis takes the feed points that ``scripts/power_sources.tcl``
-writes from the top database: 54 bumps a rail in six rows 50 um apart, the two
-rails offset by half a pitch, each bump a 16 um pad over three or four M9
-straps (177 points a rail), and every edge within 20.9 um of a bump.
+writes from the top database into the top's sign-off configuration: 54 bumps a
+rail in six rows 50 um apart, the two rails offset by half a pitch, each bump a
+16 um pad over three or four M9 straps (177 points a rail), and every edge
+within 20.9 um of a bump. The sign-off run of top repair 1 read these points.
 
 3.2 IR-drop share
 -----------------
@@ -128,21 +152,21 @@ levels as given below, with the drops measured at 0.70 V (TT).
 =========  ===============================  =============  ======================  ======================
 Level      Path                             Share          VDD                     VSS
 =========  ===============================  =============  ======================  ======================
-top        bumps to the top's cells and     2.0%, 14 mV    1.93%, 13.5 mV          2.05%, 14.4 mV
-           the lanes' M6 pins                              (top run 16, mended)    (top run 16, mended)
+top        bumps to the top's cells and     2.0%, 14 mV    1.21%, 8.44 mV          1.51%, 10.60 mV
+           the lanes' M6 pins                              (top repair 1)          (top repair 1)
 lane       M6 pins to the lane's cells      0.5%, 3.5 mV   0.49%, 3.41 mV          0.44%, 3.05 mV
                                                            (lane run 10, repair)   (lane run 10, repair)
-sum                                         2.5%, 17.5 mV  2.42%                   2.49%
+sum                                         2.5%, 17.5 mV  1.69%, 11.85 mV         1.95%, 13.65 mV
 =========  ===============================  =============  ======================  ======================
 
 All these figures are estimates, because the SRAM views are typical only. The
 top's also rest on the lane abstract, since each lane draws the power of its
-own sign-off run through its M6 pins. Top run 16's own sign-off gave no drop,
-because five pieces of each rail were cut off in the west windows. The figures
-above were read on a copy of its final database with the west-window grid
-script applied again, which is not the database that the flow builds. On that
-copy the top misses its VSS share by 0.05 points, with the worst drop inside
-``u_lane2`` at (393.3, 209.2) um, and the sum is within 2.5% on both rails.
+own sign-off run (47.56 mW) through its M6 pins. The top's figures come from
+the whole sign-off run of top repair 1, with its worst spots at ``u_lane3``
+(393.3, 68.9) um for VDD and at ``u_lane1`` (73.4, 69.3) um for VSS. Each
+level is within its share, and the sum is within 2.5% on both rails. The
+lane's kit-update ECO reads 0.465% and 0.444% (Section 9), and the drop of the
+top's ECO is not part of this table.
 
 3.3 SRAM power
 --------------
@@ -160,11 +184,11 @@ fakeram_256x128       top    4               2.6 mW      10.4 mW
 fakeram7_256x34       top    2               1.2 mW      2.4 mW
 ====================  =====  ==============  ==========  ==========
 
-The power of the workload at TT was 47.57 mW for a lane (lane run 10 after
-the repair), 29.54 mW of it in its six SRAMs, and 267.0 mW for the top with
-four lanes (top run 16), 248.6 mW of it in the lanes and SRAMs. Both are
-estimates, since the SRAM views are typical only, and the top's rests on the
-lanes' own runs.
+The power of the workload at TT was 47.56 mW for a lane (lane run 10 after its
+five repair rounds), 29.54 mW of it in its six SRAMs, and 268.9 mW for the top
+with four lanes (top repair 1), 250.0 mW of it in the lanes and SRAMs. The
+lane's kit-update ECO read 48.02 mW. These are estimates, since the SRAM views
+are typical only, and the top's rests on the lanes' own runs.
 
 4 Ports and pins
 ================
@@ -194,13 +218,19 @@ which also pass through an AND with the synchronized reset, and
 ``scan_en`` drives the scan flip-flops directly. The reset pins are
 asynchronous and have no external delay.
 
+In top repair 1 inputs of the document port miss hold against the minimum
+delay of 0 by up to 62.4 ps at SS and 49.3 ps at FF, the worst into the middle
+skid window, because some of their registers are clocked after the mean
+arrival from which the budget counts. This is one of the open items of
+Section 1.
+
 4.2 West-edge pins
 ------------------
 
 Over a lane only M7 to M9 are free, and M7 runs north to south, so the 396 west
 pins lie in three windows on M4 and M6 (``flow/mvs_top/pins.tcl``). The windows
 keep 1.08 um clear of the die corners. Their contents are given below from
-north to south, with the span that top run 16 used.
+north to south, with the span of pin centres in top repair 1.
 
 ========  ==================  ==================  ============================================  ====
 Window    Allowed y (um)      Used y (um)         Ports                                         Pins
@@ -226,10 +256,10 @@ layout. The pins are fixed before the kit-update ECO, which keeps them.
 ------------------------
 
 The pass-through pins lie within the width of the spine on M5 and M7. In top
-run 16, ``pt_in``, ``pt_clk`` and ``pt_rst_n`` used x = 172.50 to 294.78 um on
-the north edge, and ``pt_out`` x = 174.44 to 296.02 um on the south edge. The
-scan ports lie on the south edge below the logic column, on M5 and M7, at
-x = 208.38 to 258.35 um.
+repair 1, ``pt_in``, ``pt_clk`` and ``pt_rst_n`` used x = 173.20 to 298.70 um
+on the north edge, and ``pt_out`` x = 175.36 to 301.93 um on the south edge
+(pin centres). The scan ports lie on the south edge below the logic column, on
+M5 and M7, at x = 208.38 to 258.35 um.
 
 5 Pass-through bus
 ==================
@@ -238,10 +268,10 @@ The 512-bit bus of the neighbouring block crosses the spine from north to
 south through two register stages on ``pt_clk``, so ``pt_out`` repeats
 ``pt_in`` two ``pt_clk`` cycles later. There is no handshake. The stage
 flip-flops belong to this block, are reset to zero by ``pt_rst_n`` and form
-scan chains 7 and 8. Stage 1 is a register band at the north end of the spine
-and stage 2 one at its south end, each held there by a placement region. The
-bus runs between them on M7, and on M5 where free, over the spine macros, and
-stays out of the boundary between lanes and spine.
+scan chains 8 (stage 1) and 7 (stage 2). Stage 1 is a register band at the
+north end of the spine and stage 2 one at its south end, each held there by a
+placement region. The bus runs between them on M7, and on M5 where free, over
+the spine macros, and stays out of the boundary between lanes and spine.
 
 The budgets of the bus are given below. The neighbour's share is the external
 delay of Section 4.1, and the inside figures are those of "Bangkok-MVS
@@ -260,9 +290,28 @@ stage 2 to ``pt_out``  at most 450 ps from ``pt_out`` to   about 420 ps
                        its hold met by that path alone
 =====================  ==================================  ===========================
 
-In the sign-off run of top run 16 every path on ``pt_clk`` met setup at SS
-(worst +62.2 ps, stage 1 to ``scan_out[8]``) and hold at FF (worst +1.2 ps,
-``scan_in[7]`` to stage 2).
+The worst slack of each group of ``pt_clk`` paths in the sign-off run of top
+repair 1 is given below, with the external delays above, setup at SS and hold
+at FF, where each group has its least hold slack. The setup figures are those
+of the ``func`` mode, and hold is the same in both modes.
+
+=============================================  ==========  ==========  ========================================
+Paths                                          Setup, SS   Hold, FF    Worst path
+=============================================  ==========  ==========  ========================================
+``pt_in`` into stage 1                         +273.0 ps   +12.2 ps    ``pt_in[458]`` (setup), ``pt_in[434]``
+                                                                       (hold)
+into stage 2, from stage 1 and the reset       +401.1 ps   +100.8 ps   reset to ``pt_out[232]`` (setup),
+                                                                       stage 1 to ``pt_out[176]`` (hold)
+stage 2 to ``pt_out``                          +334.4 ps   +43.8 ps    ``pt_out[186]`` (setup), ``pt_out[510]``
+                                                                       (hold)
+scan paths of chains 7 and 8                   +221.5 ps   -0.8 ps     ``scan_in[8]`` into stage 1 (setup),
+                                                                       ``scan_in[7]`` into stage 2 (hold)
+=============================================  ==========  ==========  ========================================
+
+Every path on ``pt_clk`` meets setup at every corner. The data paths of the
+bus meet hold at every corner, and the only hold miss on ``pt_clk`` is
+``scan_in[7]`` into stage 2 at FF, one of the 193 hold misses of Section 1
+(+0.3 ps at TT, +4.5 ps at SS).
 
 6 Register ring
 ===============
@@ -282,8 +331,8 @@ In the ``shift`` mode ``scan_en`` is 1 and all three clocks run at 100 MHz.
 domains, and the reset synchronizers (ten flip-flops) are the only flip-flops
 outside them. ASAP7's scan flip-flop has only an inverted output, so a chain
 inverts once for each scan flip-flop. ``scripts/scan_shift.sh`` traces every
-chain of a netlist, shifts it in simulation and prints each length and
-inversion count.
+chain of a netlist with ``scripts/scan_chains.py``, shifts it in simulation and
+prints each length and inversion count.
 
 The top's own flip-flops are stitched by the flow into ten chains on
 ``scan_in[9:0]`` and ``scan_out[9:0]``. The lane chains are hard chains of the
@@ -291,21 +340,25 @@ lane macro and have top ports of their own. Chain k of ``u_lane<n>`` is
 shifted through ``lane_scan_in[2n+k]`` and ``lane_scan_out[2n+k]``, and each
 of these 16 ports passes through one register on ``clk`` beside its south
 pin, so a lane chain shifts one cycle longer at each end than inside the lane.
-The chains of top run 16 are listed below, as traced and shifted by
-``scripts/scan_shift.sh``.
+The chains of top repair 1 are listed below, as ``scripts/scan_chains.py``
+traced them in its final netlist with the frozen lane's netlist.
 
 =============================  ============  ==============================  ======
 Chain bits                     Clock         Contents                        Length
 =============================  ============  ==============================  ======
 ``scan_*`` 0 to 6              ``clk``       the top's core flip-flops       813
-``scan_*`` 7 and 8             ``pt_clk``    pass-through stages 1 and 2     512
+``scan_*`` 7                   ``pt_clk``    pass-through stage 2            512
+``scan_*`` 8                   ``pt_clk``    pass-through stage 1            512
 ``scan_*`` 9                   ``ring_clk``  ring node and register file     327
 ``lane_scan_*`` 0, 2, 4, 6     ``clk``       lane chain 0 and two registers  2,325
 ``lane_scan_*`` 1, 3, 5, 7     ``clk``       lane chain 1 and two registers  2,324
 =============================  ============  ==============================  ======
 
-The lane chains hold 2,323 and 2,322 flip-flops (lane run 10). A full shift
-takes 2,325 cycles, 23.3 us at 100 MHz.
+The trace found ten plain flip-flops outside the chains. The lane chains hold
+2,323 and 2,322 flip-flops (lane run 10). A full shift takes 2,325 cycles,
+23.3 us at 100 MHz. The shift simulation was run on top run 16, where all 18
+chains, of the same lengths, shifted without error, and has not been run on
+top repair 1.
 
 8 Hand-off views
 ================
@@ -314,14 +367,19 @@ takes 2,325 cycles, 23.3 us at 100 MHz.
 ---------
 
 ``scripts/handoff.sh`` writes the views of both levels into ``build/handoff``
-(``HANDOFF_OUT``), one folder a level. It takes the kit-update ECO databases
-of ``eco/eco.sh`` by default, and the frozen databases on request
-(``scripts/handoff.sh frozen``): the lane after its routed repair and the top
-of the flow's final stage. Each level's databases are read from their
-results folder (``HANDOFF_LANE``, ``HANDOFF_TOP``). The script stops on any
-missing database or view, and lists the views of each level with their
-SHA-256 and source database in that level's ``manifest.tsv``. None of the
-views is committed. The views of each level are listed below.
+(``HANDOFF_OUT``), one folder a level. ``make handoff`` runs it on the
+kit-update ECO databases that ``eco/eco.sh`` writes (``build/eco/mvs_lane`` and
+``build/eco/mvs_top``). ``make handoff-frozen`` (``scripts/handoff.sh
+frozen``) runs it on the frozen databases, the lane after its repair rounds and
+top repair 1 (``build/mvs_lane/repair`` and ``build/mvs_top/repair``). Each
+level's databases are read from their results folder, which ``HANDOFF_LANE``
+and ``HANDOFF_TOP`` can replace, and ``HANDOFF_LEVELS`` limits the levels. The
+top is timed with the lane's Liberty of the same hand-off, so a top alone needs
+the lane's views in the output folder first. The script stops on any missing
+database, kit file, ECO change list or view, and lists the views of each level
+with their SHA-256 in that level's ``manifest.tsv``, headed by the database
+they come from. None of the views is committed. The views of each level are
+listed below.
 
 =============================  ======  ========================================================
 File                           Level   Content
@@ -343,13 +401,14 @@ File                           Level   Content
 No LEF or Liberty view of ``mvs_top`` is built, and no DEF is collected. The
 pin positions of the top are read from its GDS.
 
-The script was run on the frozen lane, on the lane of the ECO trial (Section
-9) and on top run 16, which shows that it works but is no hand-off of the
-top. Reading only the top's views of top run 16 in OpenSTA (netlist, SS SPEF,
-``func`` SDC, the kit's SS Liberty and the lane's slow model) gave the
-sign-off's setup figures at SS: -125.6 ps worst, -5.06 ns in all, and +62.2 ps
-on ``pt_clk``. The top that is handed off must be routed with the final lane
-abstract and go through its own ECO first.
+The script has run only during its development, on earlier databases: the lane
+after four of its repair rounds, a trial of the lane's ECO, and top run 16. It
+wrote every view of them. Reading only the top's views of top run 16 in
+OpenSTA (netlist, SS SPEF, ``func`` SDC, the kit's SS Liberty and the lane's
+slow model) gave that run's sign-off setup figures at SS: -125.6 ps worst,
+-5.06 ns in all, and +62.2 ps on ``pt_clk``. The script has not been run on
+the databases of this note, and the top's views for hand-off come from the
+top's ECO (Section 9).
 
 8.2 Lane abstract
 -----------------
@@ -363,9 +422,11 @@ corner with the SRAM's typical view, and writes a timing model with
 before the model is written, because the top applies its own, and the clock
 port is left undriven so that no boundary buffer is counted into every arc.
 The slow session also writes the abstract with ``write_abstract_lef
--bloat_occupied_layers``. The views written in this way for the ECO trial
-were byte for byte those that ``eco/eco.sh`` wrote beside the trial's
-database for the top.
+-bloat_occupied_layers``. ``eco/eco.sh`` writes the views of the lane's ECO
+for the top with the same script. For the trial of the lane's ECO, the views
+of the hand-off were byte for byte those that ``eco/eco.sh`` had written. The
+frozen lane's views, which top repair 1 reads, come from
+``flow/mvs_lane/write_views.tcl`` in the same way.
 
 The abstract is a 146.88 x 127.17 um block. Its 290 signal pins lie on M4
 along the east edge (R0 view) between y = 6.0 and 33.8 um, and its supply
@@ -373,12 +434,13 @@ pins are the M6 straps of ``VDD`` and ``VSS`` across the whole width at a
 5.4 um pitch. M1 to M6 are obstructed over the whole block, so the top
 crosses a lane on M7 alone. A mirrored lane keeps its pins on the top's M4
 tracks because every pin is on that layer. The abstract of the frozen lane
-and that of the ECO trial are the same file, byte for byte.
+and that of the lane's ECO are the same file, byte for byte.
 
 Every figure of the top that times a path through a lane rests on these
 models, and the SRAM views under them are typical only, so such figures are
 estimates. Flat timing of both netlists with their own parasitics
-(``scripts/flat_timing.sh``) was read on top run 13 alone.
+(``scripts/flat_timing.sh``) was read on top run 13 alone, not on top repair
+1.
 
 8.3 Parasitics
 --------------
@@ -418,18 +480,45 @@ that the ECO changes against its start database, with its kind (swapped,
 resized, added, removed, moved or rewired), its cell before and after and its
 place, and the hand-off carries that list as ``LEVEL_eco_changes.tsv``.
 
-The lane's ECO has run as a trial on the repaired lane of round 3, not yet on
-the frozen lane that the hand-off takes ("Run record: routed repair and
-kit-update ECO of the lane", Section 9). Its changes are given below. No
-banned instance was left, and the ECO's own timing read setup +11.5 ps at SS
-and hold +8.8 ps at FF. Its sign-off failed ``[frozen] clock_tree`` on a clock
-net that the repair had split, which the present script no longer does.
-Bench, equivalence, DRC, LVS, IR drop and the other checks beyond slack,
-electrical, clocks, routing and ``[frozen]`` were not run on it.
+The lane's ECO ran ``eco/eco.sh`` on the frozen lane with the settings of
+``make eco-lane`` (a hold margin of 5 ps) and is signed off. Its whole
+sign-off run said SIGNOFF PASS with 29 checks passed, ``[frozen]`` among them,
+which compares ports, logic, clock tree, pins, pin order and outline with the
+frozen lane ("Run record: routed repairs and kit-update ECOs",
+Sections 11 and 12). The ECO swapped
+the 82 banned instances (39 BUFx2 and 43 INVx1) for their LVT twins and left
+none among 77,503 cells. To bring the VDD drop within the lane's share, it
+also moved two drivers at row ends onto the nearest VDD strap. One of them is
+the clock repeater ``wire4762``, which keeps its master and nets and is the one
+change that ``[frozen]`` allows in the clock tree. The changes of the lane's
+ECO are given below.
 
 =========  ========  =======  =====  =======  =====  ========  ===========
 Level      Swapped   Resized  Added  Removed  Moved  Rewired   Nets routed
 =========  ========  =======  =====  =======  =====  ========  ===========
-lane       82        26       506    0        0      1         869
-top        not run
+lane       82        20       34     0        2      1         125
 =========  ========  =======  =====  =======  =====  ========  ===========
+
+The sign-off figures of the lane's ECO are given below against the frozen
+lane, worst over both modes. The drop, the power and every path through an
+SRAM are estimates, since the SRAM views are typical only.
+
+==========================  ================  ================
+Figure                      Frozen lane       Lane ECO
+==========================  ================  ================
+Kit                         installed         updated
+Setup at SS                 +18.6 ps          +11.2 ps
+Hold at FF                  +5.5 ps           +4.8 ps
+Worst slew (FF)             288.9 ps          306.1 ps
+Port-register skew at SS    40.2 ps           43.3 ps
+IR drop VDD / VSS           0.487 / 0.435%    0.465 / 0.444%
+Power, workload at TT       47.56 mW          48.02 mW
+==========================  ================  ================
+
+The top's ECO starts from top repair 1 with the lane's ECO views, and its
+figures are in "Run record: routed repairs and kit-update ECOs". A
+trial of the top's ECO on top run 22 found no banned instance at the top,
+resized 79 instances, added 1,124, rewired 31 and routed 2,320 nets again
+(same record, Section 13). Its own timing after the trial read setup
+-156.0 ps at SS, hold -69.8 ps at FF and 3 slew pins. It served to try the
+script, and none of its figures stands for the top's ECO.

@@ -12,52 +12,55 @@ specification's uncertainty. Placed figures use estimated parasitics and ideal
 clocks. Overflow is of global routing, and DRC counts come from the router's
 checker; a dash means the stage was not reached.
 
-===========  ==============  ==========  ========  =========  =========  ======  =========  ==================
-Run          Stage           WNS (ps)    TNS (ps)  Hold (ps)  Overflow   DRC     Cell area  Record
-===========  ==============  ==========  ========  =========  =========  ======  =========  ==================
-lane run 1   placement       -45.5       -10,678   not read   -          -       4,373 um2  lane_placement.rst
-lane run 2   placement       0 (+148.5)  0         -13.3      -          -       4,373 um2  lane_placement.rst
-lane run 2   clock tree      -23.3       -60.6     +5.2       3,103      -       not read   lane_placement.rst
-top run 1    placement       -280        -150,000  -943       -          -       not read   top_placement.rst
-top run 2    placement       0 (+4.3)    0         -25.3      -          -       not read   top_placement.rst
-top run 5    placement       0 (+0.2)    0         -32.6      -          -       not read   top_placement.rst
-lane run 3   clock tree      0 (+45.7)   0         0 (+8.7)   19         -       not read   lane_route.rst
-lane run 4   global route    not read    not read  not read   19         -       not read   lane_route.rst
-lane run 5   global route    not read    not read  not read   541 (1)    -       not read   lane_route.rst
-lane run 6   global route    not read    not read  not read   14         -       not read   lane_route.rst
-lane run 6b  global route    not read    not read  not read   5          -       not read   lane_route.rst
-top run 6    clock tree      -565.9      -303,245  +8.6       -          -       not read   top_route.rst
-top run 7    clock tree      -51.2       -11,415   -3.2       352 (1)    -       not read   top_route.rst
-top run 8    global route    not read    not read  not read   352 (1)    -       not read   top_route.rst
-top run 10   global route    not read    not read  not read   0          -       not read   top_route.rst
-top run 11   global route    not read    not read  not read   0          -       not read   top_route.rst
-top run 12   clock tree      -79.8       -1,184    0 (+10)    -          -       not read   top_route.rst
-top run 12   detailed route  not read    not read  not read   0          14 (2)  not read   top_route.rst
-lane run 6   detailed route  not read    not read  not read   14         7 (2)   not read   lane_route.rst
-lane run 7   sign-off        -171.4      -2,953    -48.2      14         61      4,794 um2  lane_route.rst
-top run 13   sign-off        -174.1      -10,740   -115.4     0          14      5,867 um2  top_route.rst
-top run 14   sign-off        -149.8      -46,480   -113.5     0          13      5,882 um2  top_route.rst
-lane run 8   global route    not read    not read  not read   424 (1)    -       not read   closure.rst
-lane run 9   global route    not read    not read  not read   1,249 (1)  -       not read   closure.rst
-lane run 10  global route    +30.0       0         not read   13         -       not read   closure.rst
-lane run 10  sign-off        +15.8       0         -71.8      13         0       4,705 um2  closure.rst
-top run 15   clock tree      not read    not read  not read   -          -       not read   closure.rst
-top run 16   global route    -152.5      -4,271    not read   0          -       not read   closure.rst
-top run 16   sign-off        -125.6      -5,059    -277.2     0          12      not read   closure.rst
-top run 17   clock tree (3)  -110.9      -4,205    -121.2     -          -       not read   closure.rst
-lane run 10  routed repair   +17.9       0         +3.0       -          0       4,894 um2  eco.rst
-lane run 10  repair round 5  +18.6       0         +5.5       -          0       4,894 um2  eco.rst
-top run 18   global route    -185.4      -11,467   not read   0          -       not read   closure.rst
-top run 19   global route    -181.8 (4)  -12,790   not read   0          -       not read   closure.rst
-top run 19b  global route    -133.3      -3,863    not read   0          -       not read   closure.rst
-top run 19b  sign-off        -126.1      -10,400   -122.8     0          0       6,098 um2  closure.rst
-lane run 13  global route    +30.1       0         not read   10         -       not read   closure.rst
-lane run 13  detailed route  +21.5       0         -85.8      10         0       4,741 um2  closure.rst
-top run 20   global route    not read    not read  not read   4,041 (5)  -       not read   closure.rst
-top run 21   placement       -20.9       -441      not read   3,231 (6)  -       not read   closure.rst
-top run 22   global route    -188.0      -19,932   -123.0     0          -       not read   closure.rst
-top run 22   sign-off        -128.0      -8,076    -93.5      0          0       6,091 um2  closure.rst
-===========  ==============  ==========  ========  =========  =========  ======  =========  ==================
+============  ==============  ==========  ========  =========  =========  ======  =========  ==================
+Run           Stage           WNS (ps)    TNS (ps)  Hold (ps)  Overflow   DRC     Cell area  Record
+============  ==============  ==========  ========  =========  =========  ======  =========  ==================
+lane run 1    placement       -45.5       -10,678   not read   -          -       4,373 um2  lane_placement.rst
+lane run 2    placement       0 (+148.5)  0         -13.3      -          -       4,373 um2  lane_placement.rst
+lane run 2    clock tree      -23.3       -60.6     +5.2       3,103      -       not read   lane_placement.rst
+top run 1     placement       -280        -150,000  -943       -          -       not read   top_placement.rst
+top run 2     placement       0 (+4.3)    0         -25.3      -          -       not read   top_placement.rst
+top run 5     placement       0 (+0.2)    0         -32.6      -          -       not read   top_placement.rst
+lane run 3    clock tree      0 (+45.7)   0         0 (+8.7)   19         -       not read   lane_route.rst
+lane run 4    global route    not read    not read  not read   19         -       not read   lane_route.rst
+lane run 5    global route    not read    not read  not read   541 (1)    -       not read   lane_route.rst
+lane run 6    global route    not read    not read  not read   14         -       not read   lane_route.rst
+lane run 6b   global route    not read    not read  not read   5          -       not read   lane_route.rst
+top run 6     clock tree      -565.9      -303,245  +8.6       -          -       not read   top_route.rst
+top run 7     clock tree      -51.2       -11,415   -3.2       352 (1)    -       not read   top_route.rst
+top run 8     global route    not read    not read  not read   352 (1)    -       not read   top_route.rst
+top run 10    global route    not read    not read  not read   0          -       not read   top_route.rst
+top run 11    global route    not read    not read  not read   0          -       not read   top_route.rst
+top run 12    clock tree      -79.8       -1,184    0 (+10)    -          -       not read   top_route.rst
+top run 12    detailed route  not read    not read  not read   0          14 (2)  not read   top_route.rst
+lane run 6    detailed route  not read    not read  not read   14         7 (2)   not read   lane_route.rst
+lane run 7    sign-off        -171.4      -2,953    -48.2      14         61      4,794 um2  lane_route.rst
+top run 13    sign-off        -174.1      -10,740   -115.4     0          14      5,867 um2  top_route.rst
+top run 14    sign-off        -149.8      -46,480   -113.5     0          13      5,882 um2  top_route.rst
+lane run 8    global route    not read    not read  not read   424 (1)    -       not read   closure.rst
+lane run 9    global route    not read    not read  not read   1,249 (1)  -       not read   closure.rst
+lane run 10   global route    +30.0       0         not read   13         -       not read   closure.rst
+lane run 10   sign-off        +15.8       0         -71.8      13         0       4,705 um2  closure.rst
+top run 15    clock tree      not read    not read  not read   -          -       not read   closure.rst
+top run 16    global route    -152.5      -4,271    not read   0          -       not read   closure.rst
+top run 16    sign-off        -125.6      -5,059    -277.2     0          12      not read   closure.rst
+top run 17    clock tree (3)  -110.9      -4,205    -121.2     -          -       not read   closure.rst
+lane run 10   routed repair   +17.9       0         +3.0       -          0       4,894 um2  eco.rst
+lane run 10   repair round 5  +18.6       0         +5.5       -          0       4,894 um2  eco.rst
+top run 18    global route    -185.4      -11,467   not read   0          -       not read   closure.rst
+top run 19    global route    -181.8 (4)  -12,790   not read   0          -       not read   closure.rst
+top run 19b   global route    -133.3      -3,863    not read   0          -       not read   closure.rst
+top run 19b   sign-off        -126.1      -10,400   -122.8     0          0       6,098 um2  closure.rst
+lane run 13   global route    +30.1       0         not read   10         -       not read   closure.rst
+lane run 13   detailed route  +21.5       0         -85.8      10         0       4,741 um2  closure.rst
+top run 20    global route    not read    not read  not read   4,041 (5)  -       not read   closure.rst
+top run 21    placement       -20.9       -441      not read   3,231 (6)  -       not read   closure.rst
+top run 22    global route    -188.0      -19,932   -123.0     0          -       not read   closure.rst
+top run 22    sign-off        -128.0      -8,076    -93.5      0          0       6,091 um2  closure.rst
+lane run 13   sign-off (7)    +14.5       0         +6.0       10         0       5,008 um2  closure.rst
+top run 22    ECO trial (8)   -156.0      -15,780   -70.5      0          0       not read   eco.rst
+top repair 1  sign-off (9)    -127.4      -7,318    -49.3      0          0       6,093 um2  closure.rst
+============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
 iterations; the route was stopped there.
@@ -78,6 +81,14 @@ non-default rule of two clock nets without converging.
 
 (6) A global route of the placed database, 2 congestion iterations on 4
 threads; the run was stopped there.
+
+(7) After three of its five repair rounds. SIGNOFF FAIL on 6 slew and 3
+capacitance pins and a port skew of 65.4 ps on one register.
+
+(8) The kit-update ECO on top run 22 (derived kit), read by ``signoff run
+--only frozen,parasitics,slack,clocks,electrical``.
+
+(9) Top run 22 after the clock round of ``make top-repair``, the frozen top.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. eco.rst  Routed repair and kit-update ECO of the lane
+.. eco.rst  Routed repairs and kit-update ECOs of both levels
 .. ----------------------------------------------------------------------------
 
-==========================================================
-Run record: routed repair and kit-update ECO of the lane
-==========================================================
+==============================================
+Run record: routed repairs and kit-update ECOs
+==============================================
 
 1 Runs
 ======
@@ -599,3 +599,61 @@ Not run: ``make eco-lane`` as such (``eco/eco.sh`` ran with its variables
 into ``build/lane_eco_ir``, whose result was copied), the top-level ECO
 with these lane views, and a bad ``ECO_RAIL_END_CELLS`` entry, whose
 ``eco: FAIL`` lines were never seen to fire.
+
+13 Top: trial on top run 22
+===========================
+
+The top's kit-update ECO was first run on top run 22's final database, with
+the lane's ECO views (``build/eco/mvs_lane/views``), to try the stage on the
+top before its clock round (``runs/closure.rst`` Section 15):
+
+.. code-block:: text
+
+   ECO_THREADS=6 ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' ECO_HOLD_BUFFER_PERCENT=2 \
+   ECO_KIT=derived LANE_ECO_VIEWS=build/eco/mvs_lane/views \
+       eco/eco.sh mvs_top build/top_run22/results/asap7/mvs_top/base/6_final.odb build/eco/top22
+
+The routed repair of top run 19b had added 6,756 hold buffers, mostly on the
+document port's inputs beside the west pins, and its route did not converge
+(``runs/closure.rst``, Sections 13 and 14). Two settings of ``eco/eco.tcl`` bound
+that repair: ``ECO_HOLD_BUFFER_PERCENT`` passes ``-max_buffer_percent`` to
+the hold repair, and ``ECO_HOLD_SKIP_PORTS`` leaves the hold of the named
+inputs out of the repair, in the ECO's session only (the reports after the
+route read the level's own SDC). The document port's inputs were left out
+because their misses come from the port groups' late clocks, which the ECO
+keeps.
+
+The top holds no banned cell (the flow maps to LVT, and RVT only for a few
+inverters and buffers), so nothing was swapped; the ECO repaired on the
+derived kit's Liberty and rules. Its own timing, which read top run 22's
+sign-off figures to the tenth of a picosecond on the installed kit (setup
+-127.9 ps, hold -93.6 ps at FF in the clock round's ``eco: before`` lines):
+
+=============================  ==================  ==================
+ECO's own timing               Before (derived)    After
+=============================  ==================  ==================
+Setup at SS (ps)               -154.9 (241)        -156.0 (248)
+Setup TNS at SS (ns)           -12.58              -15.77
+Hold at FF (ps)                -106.4 (511)        -69.8 (350)
+Slew pins (320 ps, 10 ps       81                  3
+margin)
+Changes                        -                   79 resized, 1,124 added,
+                                                   31 rewired, 2,320 nets
+=============================  ==================  ==================
+
+The detailed route of the 2,320 nets stopped once on a pin without an
+access point (``u_merge/doc_flags_q[1][0]/SE``, DRT-1231, a net the ECO had
+not touched), took that net's wires off and routed again: 54 minutes on 6
+threads to 0 violations, 87 minutes for the whole stage. No banned instance
+is left (0 of 157,851 cells). ``signoff run signoff/mvs_top_eco.toml -D
+start=... -D eco=build/eco/top22 --only frozen,parasitics,slack,clocks,electrical``
+read the same figures:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 64 s
+   FAIL  electrical   7 of 13 items passed, 148 s
+           fail slew/func/SS: 3 pins over; worst wire19863/A 0.3536 ns (at most 0.32)
+   FAIL  slack        34 of 42 items passed, 148 s
+           fail setup/func/SS: -0.15598 ns, u_doc_in/port_q[264]$_DFFE_PP_/QN to u_doc_in/port_q[6]$_DFFE_PP_/D; 248 of 16400 endpoints miss
+           fail hold/func/FF: -0.070521 ns, doc_data[182] to u_doc_in/skid_south_q[54]$_DFF_P_/D; 350 of 16400 endpoints miss
