@@ -93,9 +93,12 @@ handoff-frozen:
 eco-lane:
 	ECO_KIT=derived ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane $(LANE_REPAIR)/6_final.odb build/eco/mvs_lane
 
+# The document port's inputs are left out of the top's hold repair: their
+# hold buffers were legalized away from the full west windows, and the pin
+# nets then carried up to 77 fF and missed setup by 863 ps at SS.
 eco-top:
-	ECO_KIT=derived ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) LANE_ECO_VIEWS=build/eco/mvs_lane/views \
-	    eco/eco.sh mvs_top $(TOP_REPAIR)/6_final.odb build/eco/mvs_top
+	ECO_KIT=derived ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' \
+	    LANE_ECO_VIEWS=build/eco/mvs_lane/views eco/eco.sh mvs_top $(TOP_REPAIR)/6_final.odb build/eco/mvs_top
 
 # =============================================================================
 # Checks
@@ -119,6 +122,8 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py $(LANE_REPAIR)/6_final.gds runs/mvs_lane_routed.png:1000
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_REPAIR)/6_final.gds runs/mvs_top_routed.png:1600 \
 	    runs/mvs_top_routed_small.png:800
+	$(PYTHON_EXE) scripts/layout_picture.py build/eco/mvs_top/results/asap7/mvs_top/eco/6_final.gds \
+	    runs/mvs_top_eco_small.png:800
 
 signoff:
 	scripts/signoff.sh
