@@ -329,13 +329,13 @@ is given (``runs/closure.rst``).
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 25 pins over at SS, worst 455.9 ps on a wire buffer of the dispatch logic, then 441.0 ps on a port group's feed repeater (top run 22; top run 19b: 22, worst 682.8 ps on an unrepeated feed; top run 16: 20, was 136), the routed repair not yet run at the top
+     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 24 pins over at SS, worst 455.9 ps on a wire buffer of the dispatch logic (top repair 1; top run 22: 25; top run 19b: 22, worst 682.8 ps on an unrepeated feed; top run 16: 20, was 136); the top's repair on the installed kit has not been run, and its kit-update ECO left 2 pins, worst 351.1 ps (``runs/eco.rst`` Section 14)
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
      - Repair aims 30 ps (lane) and 40 ps (top) past zero at SS.
      - ``scripts/kit_update_timing.tcl``
-     - open: lane reached +18.6 ps (lane run 10 after five repair rounds) and read -9.2 ps on the updated kit before the ECO's repair, which met +11.2 ps and signed off (``runs/eco.rst`` Sections 11 and 12); the top has not reached its margin
+     - open: lane reached +18.6 ps (lane run 10 after five repair rounds) and read -9.2 ps on the updated kit before the ECO's repair, which met +11.2 ps and signed off (``runs/eco.rst`` Sections 11 and 12); the top did not reach its margin: -127.4 ps at SS on the installed kit (top repair 1), -154.0 ps on the updated kit before the ECO's repair and -157.2 ps after it (``runs/eco.rst`` Section 14)
    * - R32
      - The routed pictures show neither macros nor cells.
      - low

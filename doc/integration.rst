@@ -406,9 +406,12 @@ after four of its repair rounds, a trial of the lane's ECO, and top run 16. It
 wrote every view of them. Reading only the top's views of top run 16 in
 OpenSTA (netlist, SS SPEF, ``func`` SDC, the kit's SS Liberty and the lane's
 slow model) gave that run's sign-off setup figures at SS: -125.6 ps worst,
--5.06 ns in all, and +62.2 ps on ``pt_clk``. The script has not been run on
-the databases of this note, and the top's views for hand-off come from the
-top's ECO (Section 9).
+-5.06 ns in all, and +62.2 ps on ``pt_clk``. On the databases of this note,
+``make handoff-frozen`` (into a folder of its own) wrote every view of the
+frozen lane and top repair 1 in 4 minutes, and ``make handoff`` wrote those
+of the lane's ECO and the top's ECO (lane first, then the top with
+``HANDOFF_LEVELS``, 3 minutes in all). The hand-off views were not read back
+in OpenSTA for these databases.
 
 8.2 Lane abstract
 -----------------
@@ -515,10 +518,28 @@ IR drop VDD / VSS           0.487 / 0.435%    0.465 / 0.444%
 Power, workload at TT       47.56 mW          48.02 mW
 ==========================  ================  ================
 
-The top's ECO starts from top repair 1 with the lane's ECO views, and its
-figures are in "Run record: routed repairs and kit-update ECOs". A
-trial of the top's ECO on top run 22 found no banned instance at the top,
-resized 79 instances, added 1,124, rewired 31 and routed 2,320 nets again
-(same record, Section 13). Its own timing after the trial read setup
--156.0 ps at SS, hold -69.8 ps at FF and 3 slew pins. It served to try the
-script, and none of its figures stands for the top's ECO.
+The top's ECO starts from top repair 1 with the lane's ECO views ("Run
+record: routed repairs and kit-update ECOs", Section 14). The top holds no
+banned cell, so nothing was swapped. The ECO repaired setup, hold and slew on
+the updated kit, left the document port's inputs out of its hold repair and
+routed 2,356 nets again with 0 violations. Its changes are given below;
+``reconnected`` counts the loads that moved onto a new buffer's net.
+
+=========  ========  =======  =====  =======  =====  ========  ===========  ===========
+Level      Swapped   Resized  Added  Removed  Moved  Rewired   Reconnected  Nets routed
+=========  ========  =======  =====  =======  =====  ========  ===========  ===========
+top        0         74       1,142  0        0      34        1,749        2,356
+=========  ========  =======  =====  =======  =====  ========  ===========  ===========
+
+The top's ECO is not signed off. Its sign-off figures against the frozen top
+are given below, worst over both modes; paths through an SRAM are estimates.
+
+==========================  ================  ================
+Figure                      Frozen top        Top ECO
+==========================  ================  ================
+Kit                         installed         updated
+Setup at SS                 -127.4 ps (175)   -157.2 ps (275)
+Hold at FF                  -49.3 ps (193)    -46.2 ps (22)
+Slew pins over 320 ps (SS)  24                2
+Banned instances            0                 0
+==========================  ================  ================

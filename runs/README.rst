@@ -60,6 +60,7 @@ top run 22    sign-off        -128.0      -8,076    -93.5      0          0     
 lane run 13   sign-off (7)    +14.5       0         +6.0       10         0       5,008 um2  closure.rst
 top run 22    ECO trial (8)   -156.0      -15,780   -70.5      0          0       not read   eco.rst
 top repair 1  sign-off (9)    -127.4      -7,318    -49.3      0          0       6,093 um2  closure.rst
+top ECO       sign-off (10)   -157.2      -13,990   -46.2      0          0       6,192 um2  eco.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -90,6 +91,9 @@ capacitance pins and a port skew of 65.4 ps on one register.
 
 (9) Top run 22 after the clock round of ``make top-repair``, the frozen top.
 
+(10) The kit-update ECO on top repair 1 (``make eco-top``), read with the
+updated kit's Liberty and extraction rules.
+
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
 specification's uncertainty and derates, router violations after the
@@ -108,6 +112,7 @@ runs are in ``bench.rst``, and the cell counts at synthesis in
 
 The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
 (top run 5) show the placed levels, and ``mvs_lane_routed.png`` (lane run 10)
-and ``mvs_top_routed.png`` (top run 22, with the lanes' layout merged) the
-routed ones, drawn from their GDS by ``scripts/layout_picture.py``
-(``make pictures``).
+and ``mvs_top_routed.png`` (top repair 1, with the lanes' layout merged) the
+routed ones, and ``mvs_top_eco_small.png`` the top after its kit-update
+ECO, drawn from their GDS by ``scripts/layout_picture.py`` (``make
+pictures``).

@@ -657,3 +657,84 @@ read the same figures:
    FAIL  slack        34 of 42 items passed, 148 s
            fail setup/func/SS: -0.15598 ns, u_doc_in/port_q[264]$_DFFE_PP_/QN to u_doc_in/port_q[6]$_DFFE_PP_/D; 248 of 16400 endpoints miss
            fail hold/func/FF: -0.070521 ns, doc_data[182] to u_doc_in/skid_south_q[54]$_DFF_P_/D; 350 of 16400 endpoints miss
+
+14 Top: ECO on top repair 1
+===========================
+
+The top's ECO (``make eco-top``) starts from the frozen top, top repair 1
+(``runs/closure.rst`` Section 15), with the lane's ECO views. The first run
+repaired hold on every input. The resizer stopped at its bound of 2% of the
+instances (RSZ-0060, 977 buffers), which stopped ``eco/eco.tcl`` until the
+error was caught, and counted each load moved onto a hold buffer's net as
+reconnected and sent all its nets to the router (7,361 nets); both were
+mended and the stage run again from its start. That run routed 2,442 nets
+with 0 violations in 40 minutes on 8 threads and read hold -29.7 ps at FF on
+10 endpoints, but setup -862.9 ps at SS on 375:
+
+.. code-block:: text
+
+   Startpoint: doc_data[258] (input port clocked by clk)
+        1   76.7  117.6  450.2 1557.8 v doc_data[258] (in)
+        1   53.5  276.4  220.9 1778.7 v hold20705/Y (BUFx2_ASAP7_75t_L)
+        1    0.6   29.9  269.2 2047.9 v hold19885/Y (BUFx2_ASAP7_75t_L)
+                                 -862.9   slack (VIOLATED)
+
+The pin ``doc_data[258]`` lies at (0, 134.4) in the west window between the
+two west lanes. Its first hold buffer was legalized to (12.2, 2.7) in the
+south margin and the second to (149.8, 129.9) at the lane's corner, because
+the window's rows are full, and the pin's net carried 76.7 fF. The document
+port's inputs are therefore left out of the top's hold repair
+(``ECO_HOLD_SKIP_PORTS`` in ``make eco-top``), as in the trial of Section
+13, and their hold stays open with the frozen top's. The result of that
+first run is kept in ``build/eco/mvs_top_holdall`` and is no part of the
+hand-off.
+
+The second run, with the settings of ``make eco-top``:
+
+.. code-block:: text
+
+   ECO_THREADS=10 make eco-top
+   eco: before setup SS  -154.0 ps (TNS -12668.3), TT   -45.4, FF   -13.0, 286 endpoints
+   eco: before hold SS   -57.9 ps, TT   -48.1, FF   -53.7 (TNS -2248.1), 204 endpoints
+   eco: before 82 slew and 0 capacitance violations
+   eco: 0 banned instances of mvs_top swapped for their LVT twins
+   eco:  241 s  hold of 289 input ports left out of the repair
+   eco:  383 s  changes: 0 swapped, 74 resized, 1142 added, 0 removed, 0 moved, 34 rewired, 1749 reconnected, 2356 nets to route again
+   eco: detailed route in 32 min, 0 violations left
+   eco: after  setup SS  -157.2 ps (TNS -14011.3), TT   -16.5, FF   +14.9, 275 endpoints
+   eco: after  hold SS   -58.6 ps, TT   -48.4, FF   -46.5 (TNS -273.5), 22 endpoints
+   eco: after  2 slew and 0 capacitance violations
+   banned_cells mvs_top: 0 banned instances among 157,946 cells
+
+The kit update cost the frozen top 26.6 ps of setup at SS (-127.4 to -154.0
+ps before the repair), and the repair did not recover it: the worst paths
+are the document port's load-enable paths, which no sizing or buffering on
+the routed top shortens. The 1,142 added cells are hold buffers on core and
+scan paths; ``reconnected`` counts the loads that moved onto their nets.
+
+``signoff run signoff/mvs_top_eco.toml --record -j 10`` on the result said
+SIGNOFF OPEN, each open item under a row of ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 123 s
+   OPEN  slack        34 of 42 items passed, 103 s
+           fail setup/func/SS: -0.15723 ns, u_doc_in/port_q[264]$_DFFE_PP_/QN to u_doc_in/port_q[6]$_DFFE_PP_/D; 275 of 16400 endpoints miss
+           fail setup/func/TT: -0.016482 ns, u_score_table/u_bank2/u_macro/rd_out[248] to u_dispatch/entry_q[504]$_DFFE_PP_/D; 3 of 16400 endpoints miss
+           fail hold/func/FF: -0.046189 ns, doc_data[278] to u_doc_in/skid_mid_q[22]$_DFF_P_/D; 22 of 16400 endpoints miss
+   OPEN  clocks       17 of 22 items passed, 739 s
+           fail port_skew/func/SS/clk: 0.22878 ns (at most 0.04545), u_doc_in/skid_south_q[51]$_DFF_P_/CLK; 19 of 665 port registers over
+           fail slew/func/TT: 126.07 ps (at most 60), g_link[2].up_word_q[38]$_DFF_P_/CLK; 24 of 7068 pins over
+   OPEN  electrical   7 of 13 items passed, 98 s
+           fail slew/func/SS: 2 pins over; worst wire19865/A 0.3511 ns (at most 0.32)
+   SIGNOFF OPEN mvs_top_eco (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: antenna, rebuilt, faults, record
+
+Routing, DRC, LVS, IR (VDD 1.22%, VSS 1.53%), ``levels`` (the lane's ECO
+run says PASS), equivalence, the bench and the gate simulation of the ECO
+netlist pass. Power at TT on the workload is 271.2 mW (268.9 mW on the
+frozen top). The ECO's own timing read the same setup and hold as sign-off.
+
+``make handoff`` then wrote every view of both ECO databases into
+``build/handoff`` (the lane first, then the top with ``HANDOFF_LEVELS``; 3
+minutes in all), each level with its ``manifest.tsv`` and its
+``LEVEL_eco_changes.tsv``. The views were not read back in OpenSTA.

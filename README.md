@@ -10,11 +10,11 @@ the score stream. The top holds 10 SRAMs and each lane 6, 34 in all. A 512-bit
 pass-through bus of a neighbouring block crosses the spine on its own clock,
 and a 100 MHz register ring carries the settings.
 
-![Routed top level](runs/mvs_top_routed_small.png)
+![Top level after the kit-update ECO](runs/mvs_top_eco_small.png)
 
-The routed top with the lanes' layout merged (top run 22): four
-lanes two a side of the spine, the score banks and staging macros in two
-tiers, the core logic in the central column.
+The top after its kit-update ECO, with the lanes' layout merged: four lanes
+two a side of the spine, the score banks and staging macros in two tiers,
+the core logic in the central column.
 
 ## Targets and results
 
@@ -40,71 +40,72 @@ are in `runs/`.
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
 | Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, overflowed and were stopped) | top runs 10 to 19b and 22 |
-| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -128.0 ps (158 endpoints, the document port's load-enable paths; top run 19b: -126.1 ps on 214) | signoff, lane run 10 after five repair rounds, top run 22 |
-| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -93.5 ps at FF (497 endpoints, worst a document port input; top run 19b: -122.8 ps on 678; top run 16: -277.2 ps), no routed repair at the top yet | as above |
-| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 294.5 ps on 203 of 665 (worst one south skid register placed 190 um from its window; the skid windows 30 to 35 ps after the mean; top run 19b: 274.9 ps on 99) | signoff clocks, as above |
-| Router violations | none | lane 0; top 0, LVS clean (top run 16: 12 violations) | as above |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top run 22 (`runs/closure.rst`, Section 14) |
-| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached | `runs/eco.rst` Sections 11 and 12 |
-| Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top ECO not run | `eco/check_swap.sh`, `runs/eco.rst` |
-| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.9 mW with four lanes (top run 22) | signoff power |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -127.4 ps (175 endpoints, the document port's load-enable paths; top run 22: -128.0 ps on 158); after the kit-update ECO lane +11.2 ps, top -157.2 ps (275 endpoints) | signoff, lane run 10 after five repair rounds, top repair 1 (ea5aea8), the ECOs (top 0dcc4b5) |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -49.3 ps at FF (193 endpoints) and -62.4 ps at SS (23), document port inputs (top run 22: -93.5 ps on 497); after the ECO lane +4.8 ps, top -46.2 ps at FF (22 endpoints, document port inputs, which its hold repair leaves out) | as above |
+| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 231.7 ps on 19 of 665 (south skid registers behind two bisection nodes in the spine; top run 22: 294.5 ps on 203) | signoff clocks, as above |
+| Router violations | none | lane 0; top 0, LVS clean; both ECOs 0 | as above |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top repair 1 |
+| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached (-127.4 ps on the installed kit, -154.0 ps on the updated one before the ECO's repair) | `runs/eco.rst` Sections 11, 12 and 14 |
+| Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top 0 (none to swap: the top maps to LVT and RVT) | `eco/check_swap.sh`, `scripts/banned_cells.tcl`, `runs/eco.rst` |
+| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.9 mW with four lanes (top repair 1) | signoff power |
 
 ## State
 
-The lane and the lane's kit-update ECO are **signed off**; the top is
-**not**, and the top's ECO has not been run.
+The lane and the lane's kit-update ECO are **signed off**. The top and the
+top's kit-update ECO are **not** signed off. No release has been made:
+`make signoff` has not been run end to end from a clean checkout.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
 signoff/mvs_lane.toml --record` said SIGNOFF PASS with 28 checks passed:
 setup +18.6 ps at SS, hold +5.5 ps at FF, router, DRC and LVS clean, IR
-0.49%, port skew 40.2 ps. The fifth round reads the SPEF per corner, which
-put the last three FF clock-slew pins at sign-off's 321.3 ps, and routed
-their clock net again on M5 and M6. The committed lane flow from a clean
-start (lane run 13, `runs/closure.rst` Section 12) now routes with 0
-violations and setup +21.5 ps, with hold at -85.8 ps before any routed
-repair; after two of its five repair rounds it stood at setup +14.8 ps and
-hold +5.9 ps with 9 slew pins, and the rest was not finished, so the lane in
-sign-off is not yet rebuilt from committed files alone.
+0.49%, port skew 40.2 ps. Its ECO (`make eco-lane`) swapped the 82 banned
+instances and signed off with 29 checks (setup +11.2 ps, hold +4.8 ps,
+`runs/eco.rst` Section 12).
 
-The top is top run 22 (`runs/closure.rst` Section 14): top run 17's
-placement with the stray supply pins removed, the top's own clock tree (a
-repeated trunk from the `clk` port, clock gates hung at their registers'
-aim, feeds of macros, gates and port groups repeated as they are aimed, a
-final trim that now takes the port registers under gates) and the document
-port's load-enable tree rebuilt before global routing. It routed with 0
-violations. Its whole `signoff run signoff/mvs_top.toml --record` said
-SIGNOFF OPEN (not signed off) with 26 checks passed: routing, DRC, LVS, grid and IR now pass
-(VDD 1.21%, VSS 1.51% against 2%; each rail has a pin on each of its M9
-straps, added to the routed database by the same code that the placement
-stage now runs), and setup (-128.0 ps at SS), hold (-93.5 ps at FF), port
-skew, clock slew and pin slew stay open.
+The committed lane flow from a clean start (lane run 13, `runs/closure.rst`
+Section 12) routes with 0 violations, and after its repair rounds it stands
+at setup +14.8 ps and hold +6.1 ps, but its `signoff run` after three rounds
+said SIGNOFF FAIL on 6 slew and 3 capacitance pins (the repair's split
+buffers take an unrepeated wire) and one port register 65 ps early. The
+lane in sign-off is therefore not rebuilt from committed files alone.
+
+The top is top repair 1 (`runs/closure.rst` Section 15): top run 22 after
+the clock round of `make top-repair`, which laid the port groups' clock
+feeds around the lanes and aimed the groups again. Its whole `signoff run
+signoff/mvs_top.toml --record` said SIGNOFF OPEN with 26 checks passed:
+routing, DRC, LVS, grid, IR (VDD 1.21%, VSS 1.51%), equivalence and the
+bench pass, and setup, hold, port skew, clock slew and pin slew stay open.
+The top's ECO (`make eco-top`, `runs/eco.rst` Section 14) found no banned
+cell to swap, repaired on the updated kit and routed 2,356 nets with 0
+violations. Its whole `signoff run signoff/mvs_top_eco.toml --record`
+said SIGNOFF OPEN with 27 checks passed: `[frozen]` (ports, logic, clock
+tree, pins, pin order, outline and the M8 and M9 grid unchanged), levels,
+routing, DRC, LVS and IR (VDD 1.22%, VSS 1.53%) pass, no banned instance is
+left, and setup (-157.2 ps at SS), hold (-46.2 ps at FF, -58.6 ps at SS),
+port skew (228.8 ps), clock slew (126.1 ps) and 2 slew pins stay open.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Top setup, -128.0 ps at SS: the document port's load enable runs 330 um
-  out to the input muxes that the placer puts beside the west pins, and
-  back. Moving each port bit to the spine met setup at placement (-23.6 ps
-  to -0.9 ps) but overflowed global routing at the north-west lane's corner
-  (top runs 20 and 21), so that move is off (`DOC_PORT_AT_SPINE`).
-* Top hold, -93.5 ps on 497 endpoints at FF (document port inputs), 25
-  slew pins and 24 clock slew pins: the routed repair has not been run at
-  the top.
-* Top port skew, 294.5 ps: one south skid register 190 um from its window
-  at the end of a chain of bisection nodes; the skid windows 30 to 35 ps
-  after the mean.
-* Lane run 13 (the committed lane flow from a clean start) reached setup
-  +14.8 ps and hold +5.9 ps after two of its five repair rounds, with 9 slew
-  and 3 capacitance pins; the rest of its rounds and its `signoff run` were
-  not finished.
-* Kit-update ECO: the lane's signs off (`signoff run
-  signoff/mvs_lane_eco.toml --record`, SIGNOFF PASS with 29 checks: 82
-  banned instances swapped and none left, setup +11.2 ps at SS, hold +4.8 ps
-  at FF, VDD drop 0.465% after two row-end drivers were moved onto a strap,
-  one of them a clock repeater listed under `[frozen]` except;
-  `runs/eco.rst` Section 12). The top's ECO waits for a closed top.
-* `make signoff` has not been run end to end in one session, and the
-  hand-off views have not been built from ECO databases.
+* Top setup, -127.4 ps at SS (-157.2 ps after the kit update): the document
+  port's load enable runs 330 um out to the input muxes that the placer puts
+  beside the west pins, and back. Moving each port bit to the spine met
+  setup at placement but overflowed global routing at the north-west lane's
+  corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`).
+* Top hold, -49.3 ps at FF on 193 endpoints (-46.5 ps on 22 after the ECO):
+  document port inputs, whose hold buffers the full west windows cannot
+  hold. Buffers placed by the ECO were legalized up to 130 um away and
+  missed setup by 863 ps, so the ECO leaves these inputs out.
+* Top port skew, 231.7 ps on 19 of 665 port registers: south skid
+  registers behind two bisection nodes in the spine, and three skid
+  registers in the spine on a feed of their own (was 294.5 ps on 203).
+* Top clock slew, 116.4 ps at TT on 24 link-register pins, not traced, and
+  24 slew pins on the frozen top (2 after the ECO).
+* Lane run 13 (the committed lane flow from a clean start) does not reach
+  SIGNOFF PASS, as above.
+* `make signoff` has not been run end to end. The hand-off views were built
+  from the ECO databases of this state (`make handoff`), not from a clean
+  run.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
@@ -135,9 +136,10 @@ a goal of at most 129,922 um2).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants, the four-state reset check at both levels, the derived kit and its checks, the lane through placement with its gates, views, target and chain checks, scan shift and SLVT share, the top's synthesis, `signoff run --early` on both levels, and each own check on a deliberately bad input, in parallel groups |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks (`scripts/signoff.sh`); takes hours |
-| `make lane-gds`, `make top-gds` | each level to GDS, with the lane's views for the top |
-| `make handoff` | GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty, in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS with their routed repairs, both kit-update ECOs, `signoff run` on the four configurations, the own checks, banned-cell counts and the hand-off (`scripts/signoff.sh`); takes hours and has not yet been run end to end |
+| `make lane-gds`, `make top-gds` | each level to GDS with its routed repair (`make lane-repair`, `make top-repair`), with the lane's views for the top |
+| `make eco-lane`, `make eco-top` | the kit-update ECO of each level on its frozen database, into `build/eco/` |
+| `make handoff`, `make handoff-frozen` | GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty, from the ECO databases (or the frozen ones), in `build/handoff/` |
 | `make kit-update` | derives the updated ASAP7 kit into `build/kit_update/derived` and checks it |
 | `make pictures` | draws the routed levels from their GDS into `runs/` |
 | `make bench` | the twelve bench runs at both levels |
