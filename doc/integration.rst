@@ -356,9 +356,9 @@ Chain bits                     Clock         Contents                        Len
 
 The trace found ten plain flip-flops outside the chains. The lane chains hold
 2,323 and 2,322 flip-flops (lane run 10). A full shift takes 2,325 cycles,
-23.3 us at 100 MHz. The shift simulation was run on top run 16, where all 18
-chains, of the same lengths, shifted without error, and has not been run on
-top repair 1.
+23.3 us at 100 MHz. ``scripts/scan_shift.sh`` shifted all 18 chains
+without error on the netlists of top repair 1 with the frozen lane, and of
+the top's ECO with the lane's ECO (2,825 shift cycles each).
 
 8 Hand-off views
 ================

@@ -738,3 +738,7 @@ frozen top). The ECO's own timing read the same setup and hold as sign-off.
 ``build/handoff`` (the lane first, then the top with ``HANDOFF_LEVELS``; 3
 minutes in all), each level with its ``manifest.tsv`` and its
 ``LEVEL_eco_changes.tsv``. The views were not read back in OpenSTA.
+
+Own check: ``scripts/scan_shift.sh mvs_top`` on the top's ECO database with
+the lane's ECO database shifted all 18 chains without error (0 failing
+chains of 18, 25,638 flops, 2,825 shift cycles).

@@ -35,7 +35,7 @@ are in `runs/`.
 | Plain channels between lanes | at most 12 um | 11.98 um | check_floorplan, top run 10 |
 | Die | about 1.6 : 1 | 466.722 x 278.37 um (1.68 : 1), a goal at RTL freeze | top run 10, 62cdf17 |
 | Core clock, SS 0.63 V 100 C | 909 ps, 27 ps setup and 8 ps hold uncertainty | in every SDC | |
-| Scan chains | per clock domain, through every flop but the reset synchronizers | lane 2 chains (2,323 and 2,322), shift passes (lane run 10); at the top, 10 own chains and 8 lane chains on their own ports, shifted only on a test copy of top run 15's placed netlist with the chain fault of that run taken out by hand, not yet on a netlist of the corrected flow | `scripts/scan_shift.sh` |
+| Scan chains | per clock domain, through every flop but the reset synchronizers | lane 2 chains (2,323 and 2,322), shift passes (lane run 10); at the top, 10 own chains (813 x 7, 512, 512, 327) and 8 lane chains on their own ports, all 18 shift without error on top repair 1 and on the top's ECO with the lane's ECO | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
