@@ -70,15 +70,19 @@ top-gds: lane-gds
 	scripts/flow_stage.sh mvs_top finish
 	$(MAKE) top-repair
 
-# The routed top takes one round on its extracted parasitics, which mends the
-# port groups' clock feeds (eco/clock_feeds.tcl) and routes them again. Setup,
-# hold and slew are repaired by the kit-update ECO (eco-top) on the updated
-# kit; a second round on the installed kit has not been run.
+# The routed top takes two rounds on its extracted parasitics. The first mends
+# the clock tree (eco/clock_feeds.tcl): the port groups' feeds, late leaves and
+# far registers, and routes them again. The second repairs slew, setup and
+# hold on the first one's route, with the document port's inputs left out of
+# hold repair and hold buffers bounded as in eco-top.
 top-repair:
-	ECO_KIT=installed ECO_CLOCK_FEEDS=1 LANE_ECO_VIEWS=build/mvs_lane/views \
+	ECO_KIT=installed ECO_CLOCK_FEEDS=1 ECO_THREADS=8 LANE_ECO_VIEWS=build/mvs_lane/views \
 	    eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/mvs_top/repair_1
+	ECO_KIT=installed ECO_CLOCK_TRIMS=1 ECO_THREADS=8 ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+	    ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' LANE_ECO_VIEWS=build/mvs_lane/views \
+	    eco/eco.sh mvs_top build/mvs_top/repair_1/results/asap7/mvs_top/eco/6_final.odb build/mvs_top/repair_2
 	rm -rf build/mvs_top/repair
-	cp -r build/mvs_top/repair_1 build/mvs_top/repair
+	cp -r build/mvs_top/repair_2 build/mvs_top/repair
 
 handoff:
 	scripts/handoff.sh
@@ -97,7 +101,7 @@ eco-lane:
 # hold buffers were legalized away from the full west windows, and the pin
 # nets then carried up to 77 fF and missed setup by 863 ps at SS.
 eco-top:
-	ECO_KIT=derived ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' \
+	ECO_KIT=derived ECO_THREADS=8 ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' \
 	    LANE_ECO_VIEWS=build/eco/mvs_lane/views eco/eco.sh mvs_top $(TOP_REPAIR)/6_final.odb build/eco/mvs_top
 
 # =============================================================================

@@ -26,11 +26,19 @@
 # Setup, hold and slew are repaired in the next round, on the parasitics of
 # this round's route.
 
-source [file join [file dirname [info script]] .. flow mvs_top legal_path.tcl]
+source [file join [file dirname [info script]] .. flow common legal_path.tcl]
+
+# With ::cf_trims_only set (ECO_CLOCK_TRIMS = 1 in a repair round of eco.tcl),
+# only the trims of step 3 run, in one round on the extracted parasitics that
+# the session has loaded: the other steps' limits are set out of reach.
+if {![info exists ::cf_trims_only]} {
+    set ::cf_trims_only 0
+}
+set cf_out_of_reach [expr {$::cf_trims_only ? 1e9 : 0}]
 
 set ::feed_hop_um 65.0
-set feed_long_um  120.0
-set stray_late_ps 60.0
+set feed_long_um  [expr {120.0 + $cf_out_of_reach}]
+set stray_late_ps [expr {60.0 + $cf_out_of_reach}]
 set stray_far_um  80.0
 set stray_join_um 30.0
 # Aim of each group against the mean of the clk registers at SS: skid
@@ -48,7 +56,12 @@ if {$::repeater_master eq "NULL" || $::trim_master eq "NULL"} {
     fail "clock_feeds: no BUFx12 or BUFx4 master"
 }
 
+# A buffer may have no output net (a tree builder's dummy load), hence the
+# NULL checks.
 proc cf_driver {net} {
+    if {$net eq "NULL" || $net eq ""} {
+        return NULL
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return $iterm
@@ -59,6 +72,9 @@ proc cf_driver {net} {
 
 proc cf_loads {net} {
     set loads {}
+    if {$net eq "NULL" || $net eq ""} {
+        return $loads
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
@@ -75,6 +91,24 @@ proc cf_xy {iterm} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     return [list $x $y]
+}
+
+# New cells and nets take the name asked for, or with a suffix _rN where an
+# earlier round left one of that name (a second round's trim of a group).
+proc cf_inst_create {block master name} {
+    set base $name
+    for {set n 2} {[$block findInst $name] ne "NULL"} {incr n} {
+        set name "${base}_r$n"
+    }
+    return [odb::dbInst_create $block $master $name]
+}
+
+proc cf_net_create {block name} {
+    set base $name
+    for {set n 2} {[$block findNet $name] ne "NULL"} {incr n} {
+        set name "${base}_r$n"
+    }
+    return [odb::dbNet_create $block $name]
 }
 
 proc cf_um {dbu} {
@@ -272,12 +306,12 @@ proc cf_chain {block feed x y stem} {
     set index 0
     foreach point [legal_path_spread $path $count] {
         incr index
-        set repeater [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_$index"]
+        set repeater [cf_inst_create $block $::repeater_master "clkbuf_${stem}_$index"]
         $repeater setLocation {*}$point
         $repeater setPlacementStatus PLACED
         [$repeater findITerm A] connect $feed
         cf_touch $feed
-        set feed [odb::dbNet_create $block "clknet_${stem}_$index"]
+        set feed [cf_net_create $block "clknet_${stem}_$index"]
         $feed setSigType CLOCK
         [$repeater findITerm Y] connect $feed
         incr ::cf_added
@@ -302,12 +336,12 @@ foreach cluster $clusters {
     set cy [expr {$sum_y / [llength $pins]}]
     set stem "stray_$cluster_index"
     set feed [cf_chain $block $root $cx $cy $stem]
-    set leaf [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_leaf"]
+    set leaf [cf_inst_create $block $::repeater_master "clkbuf_${stem}_leaf"]
     $leaf setLocation $cx $cy
     $leaf setPlacementStatus PLACED
     [$leaf findITerm A] connect $feed
     cf_touch $feed
-    set net [odb::dbNet_create $block "clknet_${stem}_leaf"]
+    set net [cf_net_create $block "clknet_${stem}_leaf"]
     $net setSigType CLOCK
     [$leaf findITerm Y] connect $net
     foreach pin $pins {
@@ -320,25 +354,30 @@ foreach cluster $clusters {
 }
 
 # Bisection nodes left without loads go, up their branch
-set again 1
-while {$again} {
-    set again 0
-    foreach inst [$block getInsts] {
-        if {![cf_group_node $inst]} continue
-        set net [[cf_output $inst] getNet]
-        if {$net ne "NULL" && [llength [cf_loads $net]] > 0} continue
-        set input [cf_clock_input $inst]
-        cf_touch [$input getNet]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            dict unset ::clock_nets [$net getName]
-            dict unset ::clock_feed_nets [$net getName]
-            odb::dbNet_destroy $net
+proc cf_prune_nodes {block} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![cf_group_node $inst]} continue
+            set net [[cf_output $inst] getNet]
+            if {$net ne "NULL" && [llength [cf_loads $net]] > 0} continue
+            set input [cf_clock_input $inst]
+            cf_touch [$input getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                dict unset ::clock_nets [$net getName]
+                dict unset ::clock_feed_nets [$net getName]
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
         }
-        incr cf_removed
-        set again 1
     }
+    return $removed
 }
+incr cf_removed [cf_prune_nodes $block]
 
 # =============================================================================
 # 1. Long feeds
@@ -404,10 +443,10 @@ dict for {stem chain} $chains {
     set last [lindex $repeaters end]
     for {set extra [expr {[llength $repeaters] + 1}]} {$extra <= $count} {incr extra} {
         set out_net [[cf_output $last] getNet]
-        set repeater [odb::dbInst_create $block $::repeater_master "clkbuf_${stem}_eco$extra"]
+        set repeater [cf_inst_create $block $::repeater_master "clkbuf_${stem}_eco$extra"]
         $repeater setLocation $x1 $y1
         $repeater setPlacementStatus PLACED
-        set net [odb::dbNet_create $block "clknet_${stem}_eco$extra"]
+        set net [cf_net_create $block "clknet_${stem}_eco$extra"]
         $net setSigType CLOCK
         $end_pin disconnect
         [$repeater findITerm A] connect $out_net
@@ -428,6 +467,184 @@ dict for {stem chain} $chains {
         incr cf_moved
     }
     step [format "clock feeds: %s, %d repeaters along %.0f um around the macros" $stem [llength $repeaters] $length]
+}
+
+# =============================================================================
+# 4. Late leaves of the port groups
+# =============================================================================
+
+# The tree builder and legalization left some bisection nodes far from the
+# registers that they serve: on top repair 1, 12 south skid registers beside
+# their window hung below two nodes in the spine (+62 and +116 ps against the
+# window), and one below three (+240 ps). Each leaf of a group, a buffer that
+# drives registers, whose registers arrive more than rehang_late_ps after the
+# group's median takes its input from an earlier net of the same group within
+# rehang_reach_um: the group's root or another node's output, outside its own
+# branch, whose arrival plus the wire to the leaf comes nearest to the leaf's
+# input arrival less its lateness. Nodes left without loads go. Timing is read
+# on placement parasitics, the estimate that the trims below use.
+set rehang_late_ps   [expr {15.0 + $cf_out_of_reach}]
+set rehang_reach_um  40.0
+set rehang_ps_per_um  0.5
+
+proc cf_branch {net} {
+    set insts {}
+    foreach load [cf_loads $net] {
+        set inst [$load getInst]
+        if {[cf_is_buffer $inst]} {
+            lappend insts $inst {*}[cf_branch [[cf_output $inst] getNet]]
+        }
+    }
+    return $insts
+}
+
+proc cf_direct_registers {inst} {
+    set registers {}
+    foreach load [cf_loads [[cf_output $inst] getNet]] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lappend registers $load
+        }
+    }
+    return $registers
+}
+
+proc cf_median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+if {!$::cf_trims_only} {
+    estimate_parasitics -placement
+}
+set cf_rehung 0
+dict for {number root} [cf_groups $block] {
+    set arrivals {}
+    foreach pin [cf_registers_below $root] {
+        set arrival [cf_arrival $pin]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} continue
+    set median [cf_median $arrivals]
+    set nodes [cf_branch $root]
+    set moves {}
+    foreach leaf $nodes {
+        set registers [cf_direct_registers $leaf]
+        if {![llength $registers]} continue
+        set late [expr {[cf_mean $registers] - $median}]
+        if {$late <= $rehang_late_ps} continue
+        set input   [cf_clock_input $leaf]
+        set leaf_in [cf_arrival $input]
+        set want    [expr {$leaf_in - $late}]
+        lassign [cf_xy $input] lx ly
+        set own [concat [list $leaf] [cf_branch [[cf_output $leaf] getNet]]]
+        set best ""
+        set best_error Inf
+        foreach candidate [concat [list $root] [lmap node $nodes {[cf_output $node] getNet}]] {
+            set driver [cf_driver $candidate]
+            if {$driver eq "NULL" || $candidate eq [$input getNet]} continue
+            if {[$driver getInst] in $own} continue
+            lassign [cf_xy $driver] dx dy
+            set reach [cf_um [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+            if {$reach > $rehang_reach_um} continue
+            set arrival [cf_arrival $driver]
+            if {$arrival eq ""} continue
+            set estimate [expr {$arrival + $rehang_ps_per_um * $reach}]
+            if {$estimate >= $leaf_in - $rehang_late_ps / 2.0} continue
+            if {abs($estimate - $want) < $best_error} {
+                set best $candidate
+                set best_error [expr {abs($estimate - $want)}]
+            }
+        }
+        if {$best ne ""} {
+            lappend moves [list $leaf $best $late]
+        }
+    }
+    foreach move $moves {
+        lassign $move leaf best late
+        set input [cf_clock_input $leaf]
+        set old [$input getNet]
+        $input disconnect
+        $input connect $best
+        cf_touch $old
+        cf_touch $best
+        incr cf_rehung
+        step [format "clock feeds: g%s leaf %s, %d registers %+.0f ps after the median, from %s to %s" $number \
+            [$leaf getName] [llength [cf_direct_registers $leaf]] $late [$old getName] [$best getName]]
+    }
+}
+incr cf_removed [cf_prune_nodes $block]
+
+# =============================================================================
+# 5. Far sinks
+# =============================================================================
+
+# A clock net whose driver stands far from some of its registers leaves those
+# registers a slow edge: on top repair 1, leaf buffers west of score bank 2
+# drove link registers 55 um away beside the east lanes through 26.7 fF of
+# wire (116.4 ps of clock slew at TT against 60), and a trunk leaf drove one
+# document port register 93 um away. Registers more than far_sink_um from
+# their driver get a buffer of their own at their centre, one for each
+# cluster within far_join_um.
+set far_sink_um [expr {40.0 + $cf_out_of_reach}]
+set far_join_um 20.0
+set cf_far 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [cf_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [cf_xy $driver] dx dy
+    set clusters {}
+    foreach load [cf_loads $net] {
+        set master [[$load getInst] getMaster]
+        if {![string match SDFH* [$master getName]]} continue
+        lassign [cf_xy $load] x y
+        if {[cf_um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $far_sink_um} continue
+        set joined 0
+        for {set k 0} {$k < [llength $clusters]} {incr k} {
+            lassign [lindex $clusters $k] cx cy pins
+            if {[cf_um [expr {abs($x - $cx) + abs($y - $cy)}]] <= $far_join_um} {
+                lappend pins $load
+                lset clusters $k [list $cx $cy $pins]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend clusters [list $x $y [list $load]]
+        }
+    }
+    foreach cluster $clusters {
+        lassign $cluster cx cy pins
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [cf_xy $pin] px py
+            incr sum_x $px
+            incr sum_y $py
+        }
+        incr cf_far
+        set name "clkbuf_far_$cf_far"
+        set buffer [cf_inst_create $block $::trim_master $name]
+        $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+        $buffer setPlacementStatus PLACED
+        set out [cf_net_create $block "clknet_far_$cf_far"]
+        $out setSigType CLOCK
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $out
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        cf_touch $net
+        cf_touch $out
+        incr ::cf_added
+        step [format "clock feeds: %d registers of %s at (%.1f, %.1f), %.0f um from its driver, on %s" \
+            [llength $pins] [$net getName] [cf_um [expr {$sum_x / [llength $pins]}]] \
+            [cf_um [expr {$sum_y / [llength $pins]}]] \
+            [cf_um [expr {abs($sum_x / [llength $pins] - $dx) + abs($sum_y / [llength $pins] - $dy)}]] $name]
+    }
 }
 
 # =============================================================================
@@ -524,10 +741,10 @@ proc cf_remove_buffer {inst} {
 proc cf_insert_trim {block root name} {
     set driver [cf_driver $root]
     lassign [cf_xy $driver] x y
-    set trim [odb::dbInst_create $block $::trim_master $name]
+    set trim [cf_inst_create $block $::trim_master $name]
     $trim setLocation $x $y
     $trim setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_$name"]
+    set net [cf_net_create $block "clknet_$name"]
     $net setSigType CLOCK
     foreach load [cf_loads $root] {
         $load disconnect
@@ -545,8 +762,10 @@ set trim_ps 26.0
 set cf_trims_in  0
 set cf_trims_out 0
 set cf_retaps {}
-foreach round {1 2} {
-    estimate_parasitics -placement
+foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
+    if {!$::cf_trims_only} {
+        estimate_parasitics -placement
+    }
     set mean [cf_mean $clk_registers]
     set rows {}
     dict for {number root} [cf_groups $block] {
@@ -586,11 +805,15 @@ foreach round {1 2} {
             }
         }
     }
-    step [format "clock feeds: round %d, groups against the mean at SS (placement parasitics): %s" $round [join $rows ", "]]
+    step [format "clock feeds: round %d, groups against the mean at SS (%s parasitics): %s" $round \
+        [expr {$::cf_trims_only ? "extracted" : "placement"}] [join $rows ", "]]
 }
 foreach retap $cf_retaps {
     step "clock feeds: tap of $retap"
 }
+# The after figures need an estimate on every net; a trims-only round leaves
+# them to the route's extraction.
+if {!$::cf_trims_only} {
 estimate_parasitics -placement
 set rows {}
 dict for {number root} [cf_groups $block] {
@@ -599,5 +822,6 @@ dict for {number root} [cf_groups $block] {
     lappend rows [format "g%s %+.0f" $number [expr {[cf_mean $registers] - [cf_mean $clk_registers]}]]
 }
 step [format "clock feeds: after, groups against the mean at SS (placement parasitics): %s" [join $rows ", "]]
-step [format "clock feeds: %d repeaters moved, %d cells added, %d nodes removed, %d trims out, %d trims in, %d clock nets to route again" \
-    $cf_moved $::cf_added $cf_removed $cf_trims_out $cf_trims_in [dict size $::clock_feed_nets]]
+}
+step [format "clock feeds: %d repeaters moved, %d leaves hung earlier, %d far sink buffers, %d cells added, %d nodes removed, %d trims out, %d trims in, %d clock nets to route again" \
+    $cf_moved $cf_rehung $cf_far $::cf_added $cf_removed $cf_trims_out $cf_trims_in [dict size $::clock_feed_nets]]

@@ -78,6 +78,9 @@ else
     done
     LANE_VIEWS=$(cd "$lane_views" && pwd)
     export LANE_VIEWS
+    # Slew repeaters go around the lanes and may stand over an SRAM's edge,
+    # as the tree stage's feeds do.
+    export ECO_REPEAT_MIN_BLOCK_UM=${ECO_REPEAT_MIN_BLOCK_UM:-60}
     srams="$kit_views/fakeram7_256x256.lib $kit_views/fakeram_256x128.lib $kit_views/fakeram7_256x34.lib"
     export ECO_MACRO_LIBS_SS="$srams $LANE_VIEWS/mvs_lane_slow.lib"
     export ECO_MACRO_LIBS_TT="$srams $LANE_VIEWS/mvs_lane_typical.lib"

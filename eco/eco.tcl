@@ -123,7 +123,7 @@ global_route -start_incremental
 # The design limit is lowered for this report only, and the setting of 1e6
 # after it gives Liberty's limits back, since the lower one applies.
 set_max_transition [expr {320 - $::env(ECO_SLEW_MARGIN)}] [current_design]
-report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_slew_before.rpt
 set_max_transition 1e6 [current_design]
 
 set free_drivers {}
@@ -131,15 +131,18 @@ set clock_nets {}
 set stream [open $reports/eco_slew_before.rpt]
 while {[gets $stream line] >= 0} {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # A miss at a macro's input frees the net's driver too: lane run 13 kept
+    # three SRAM write-data pins over the limit while this step skipped them.
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} continue
     set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} continue
     if {[$net getSigType] eq "CLOCK"} {
         dict set clock_nets [$net getName] 1
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
             dict set free_drivers [[$iterm getInst] getName] 1
         }
     }
@@ -174,16 +177,35 @@ if {$clock_round} {
     source $repo/eco/clock_feeds.tcl
 } else {
 
+# ECO_CLOCK_TRIMS = 1 aims the port groups again on the extracted parasitics
+# before the repair (eco/clock_feeds.tcl, step 3 alone): the clock round aims
+# them on placement parasitics, and on top repair 2's first round that left
+# port group 14 at +52 ps and the middle skid window at -48 ps against the
+# mean, over the 45.45 ps limit.
+if {[info exists ::env(ECO_CLOCK_TRIMS)] && $::env(ECO_CLOCK_TRIMS) eq "1"} {
+    if {[dict size $swapped] > 0} {
+        fail "clock trims run on the installed kit only"
+    }
+    set ::cf_trims_only 1
+    source $repo/eco/clock_feeds.tcl
+}
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 step "design repaired"
 
-# The resizer finds no slew miss on the extracted nets, so each inverter or
-# buffer left free takes the strongest cell of its family and Vt, up to x16.
-set sized 0
-foreach name [dict keys $free_drivers] {
-    set inst   [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(INV|BUF)x([0-9p]+)f?_ASAP7_75t_(\w+)$} $master -> family size vt]} continue
+# The resizer finds no slew or capacitance miss on the extracted nets, so
+# each driver left free takes the strongest cell of its family and Vt, up to
+# x16: inverters and buffers, and since lane run 13 the other combinational
+# families too. Registers, clock gates, delay cells and tie cells keep their
+# master, and so does a cell already at its family's largest (an AOI21x1
+# driving 31.8 fF on lane run 13): those get a buffer below.
+proc eco_larger_master {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+)f?_ASAP7_75t_(\w+)$} $master -> family size vt]} {
+        return ""
+    }
+    if {[regexp {^(DFF|SDF|ICG|HB|TIE|DECAP|FILL|TAP|DHL|DLL|ASYNC)} $family]} {
+        return ""
+    }
     set best ""
     set best_size [string map {p .} $size]
     foreach library [[ord::get_db] getLibs] {
@@ -203,16 +225,59 @@ foreach name [dict keys $free_drivers] {
             set best_size $other_size
         }
     }
+    return $best
+}
+
+set sized 0
+set weak {}
+foreach name [dict keys $free_drivers] {
+    set inst [$block findInst $name]
+    set best [eco_larger_master [[$inst getMaster] getName]]
     if {$best ne "" && [$inst swapMaster $best]} {
         incr sized
+    } elseif {$best eq ""} {
+        dict set weak $name 1
     }
 }
-step "$sized drivers of slew misses sized up"
+step "$sized drivers of slew or capacitance misses sized up, [dict size $weak] with no larger master"
+
+# A driver with no larger master (a delay cell, or one already at its
+# largest) gets a buffer beside its output that takes all its loads.
+set eco_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set driven 0
+foreach name [dict keys $weak] {
+    set inst [$block findInst $name]
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+        if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+        lassign [$output getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "slew_drive_[$net getId]"]
+        dict set free_drivers [get_full_name $buffer] 1
+        incr driven
+    }
+}
+step "$driven weak drivers given a buffer at their output"
 
 # A load more than 25 um from such a driver is split off behind a buffer at
 # the far loads' centre, since a stronger driver alone left 380 ps of slew
-# on a 55 um net.
+# on a 55 um net. The wire from the driver to the split buffer is repeated
+# every ECO_REPEAT_HOP_UM along the shortest path around the macros
+# (flow/common/legal_path.tcl): left unrepeated, it carried 820 ps of slew
+# on lane run 13. Macros no larger than ECO_REPEAT_MIN_BLOCK_UM are crossed.
+source $repo/flow/common/legal_path.tcl
+set repeat_hop_um [expr {[info exists ::env(ECO_REPEAT_HOP_UM)] ? $::env(ECO_REPEAT_HOP_UM) : 60.0}]
+legal_path_grid $block 2.0 1.0 [expr {[info exists ::env(ECO_REPEAT_MIN_BLOCK_UM)] ? $::env(ECO_REPEAT_MIN_BLOCK_UM) : 0.0}]
 set split 0
+set repeaters 0
 foreach name [dict keys $free_drivers] {
     set inst [$block findInst $name]
     foreach output [$inst getITerms] {
@@ -233,14 +298,31 @@ foreach name [dict keys $free_drivers] {
             }
         }
         if {[llength $far] == 0} continue
-        set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-        set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -load_pins [get_pins $far] \
-            -location [list $x $y] -buffer_name "slew_split_[$net getId]"
+        set x [expr {$sum_x / [llength $far]}]
+        set y [expr {$sum_y / [llength $far]}]
+        set stem "slew_split_[$net getId]"
+        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $far] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $stem]
         incr split
+
+        # Repeaters from the split buffer back towards the driver, each taking
+        # the input of the one placed before it
+        if {[catch {legal_path $driver_x $driver_y $x $y} path]} {
+            set path [list [list $driver_x $driver_y] [list $x $driver_y] [list $x $y]]
+        }
+        set count [expr {max(0, int(ceil([ord::dbu_to_microns [legal_path_length $path]] / $repeat_hop_um)) - 1)}]
+        set points [legal_path_spread $path $count]
+        set input "[get_full_name $buffer]/A"
+        for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+            lassign [lindex $points $k] px py
+            set repeater [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $input] \
+                -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name "${stem}_r$k"]
+            set input "[get_full_name $repeater]/A"
+            incr repeaters
+        }
     }
 }
-step "$split nets of slew misses split"
+step "$split nets of slew misses split, $repeaters repeaters on the wires to the split buffers"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -repair_tns 100 -verbose
 step "setup repaired"
 # ECO_HOLD_SKIP_PORTS names input ports whose hold misses this repair leaves
@@ -497,8 +579,19 @@ if {[dict size $clock_nets] > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    # Each net is found by its own name: a list of names with escaped
+    # brackets, given to get_nets as patterns, lost such nets with a warning
+    # (STA-0361), which left them without a route.
+    set route_nets {}
+    foreach name [dict keys $clock_nets] {
+        set net [sta::find_net $name]
+        if {$net eq "NULL" || $net eq ""} {
+            fail "clock net $name not found for its route"
+        }
+        lappend route_nets $net
+    }
     set_routing_layers -clock M5-M6
-    set_nets_to_route [get_nets [dict keys $clock_nets]]
+    set_nets_to_route $route_nets
     global_route -allow_congestion
 }
 write_db $reports/eco_repaired.odb

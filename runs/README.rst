@@ -61,6 +61,7 @@ lane run 13   sign-off (7)    +14.5       0         +6.0       10         0     
 top run 22    ECO trial (8)   -156.0      -15,780   -70.5      0          0       not read   eco.rst
 top repair 1  sign-off (9)    -127.4      -7,318    -49.3      0          0       6,093 um2  closure.rst
 top ECO       sign-off (10)   -157.2      -13,990   -46.2      0          0       6,192 um2  eco.rst
+lane run 13   repair 6 (11)   +14.0       0         +6.2       -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -93,6 +94,10 @@ capacitance pins and a port skew of 65.4 ps on one register.
 
 (10) The kit-update ECO on top repair 1 (``make eco-top``), read with the
 updated kit's Liberty and extraction rules.
+
+(11) A sixth routed repair round on lane run 13 with the changed slew step
+of ``eco/eco.tcl``, read by the ECO's own timing (1 slew pin left); no
+``signoff run``.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

@@ -315,7 +315,7 @@ foreach bterm [$block getBTerms] {
 # the lanes, and legalization pushed them to a lane's edge: each of the
 # document port's long feeds kept one hop of 155 to 249 um, which came up to
 # 146 ps late once routed (top run 22).
-source [file join [file dirname $::env(POST_CTS_TCL)] legal_path.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] .. common legal_path.tcl]
 legal_path_grid $block 2.0 1.0 60.0
 set ::feed_chains [dict create]
 proc feed_chain {block tap input from_x from_y pin_x pin_y stem master repeater_um} {
