@@ -62,6 +62,7 @@ top run 22    ECO trial (8)   -156.0      -15,780   -70.5      0          0     
 top repair 1  sign-off (9)    -127.4      -7,318    -49.3      0          0       6,093 um2  closure.rst
 top ECO       sign-off (10)   -157.2      -13,990   -46.2      0          0       6,192 um2  eco.rst
 lane run 13   repair 6 (11)   +14.0       0         +6.2       -          0       not read   closure.rst
+top repair 2  sign-off (12)   -141.8      -9,951    -23.3      0          0       6,183 um2  closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -99,6 +100,11 @@ updated kit's Liberty and extraction rules.
 of ``eco/eco.tcl``, read by the ECO's own timing (1 slew pin left); no
 ``signoff run``.
 
+(12) Top run 22 after the two rounds of ``make top-repair`` (clock round,
+then a repair round), the frozen top. SIGNOFF FAIL on a pending row with
+nothing left under it, then OPEN once that row was removed (``runs/closure.rst``
+Section 16).
+
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
 specification's uncertainty and derates, router violations after the
@@ -117,7 +123,7 @@ runs are in ``bench.rst``, and the cell counts at synthesis in
 
 The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
 (top run 5) show the placed levels, and ``mvs_lane_routed.png`` (lane run 10)
-and ``mvs_top_routed.png`` (top repair 1, with the lanes' layout merged) the
+and ``mvs_top_routed.png`` (top repair 2, with the lanes' layout merged) the
 routed ones, and ``mvs_top_eco_small.png`` the top after its kit-update
-ECO, drawn from their GDS by ``scripts/layout_picture.py`` (``make
+ECO on top repair 2, drawn from their GDS by ``scripts/layout_picture.py`` (``make
 pictures``).

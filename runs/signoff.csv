@@ -28,19 +28,19 @@ mvs_lane_eco,wire_length_um,386408
 mvs_top,bench_decision_cycles,8
 mvs_top,bench_prune_cycles_per_ktoken,1000
 mvs_top,bench_survivor_cycles,2048
-mvs_top,cell_area_um2,6093.35
+mvs_top,cell_area_um2,6182.68
 mvs_top,core_area_um2,129669
 mvs_top,die_area_um2,129921
 mvs_top,excepted_endpoints,452
 mvs_top,exceptions,7
-mvs_top,hold_slack_ns,-0.062449
+mvs_top,hold_slack_ns,-0.030654
 mvs_top,max_delays_ns,10.909
 mvs_top,period_ns,0.909
-mvs_top,power_mw,268.894
-mvs_top,setup_slack_ns,-0.12739
+mvs_top,power_mw,268.898
+mvs_top,setup_slack_ns,-0.141833
 mvs_top,synth_cells,35618
 mvs_top,timed_endpoints,34024
-mvs_top,wire_length_um,875806
+mvs_top,wire_length_um,873455
 mvs_top_eco,bench_decision_cycles,8
 mvs_top_eco,bench_prune_cycles_per_ktoken,1000
 mvs_top_eco,bench_survivor_cycles,2048
