@@ -88,7 +88,7 @@ handoff:
 	scripts/handoff.sh
 
 handoff-frozen:
-	scripts/handoff.sh frozen
+	HANDOFF_OUT=build/handoff_frozen scripts/handoff.sh frozen
 
 # =============================================================================
 # Kit update

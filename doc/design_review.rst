@@ -21,7 +21,7 @@ were updated from the whole sign-off runs of lane run 7 and top run 13. Rows
 R23 to R39 come from a review of the routed databases of lane run 7 and top
 run 14, and their status is that of lane run 10 after its five repair
 rounds and of the latest top run that each row names, top run 22 or top
-repair 1 (top run 22 after the clock round of ``make top-repair``) where it
+repair 2 (top run 22 after the two rounds of ``make top-repair``) where it
 is given (``runs/closure.rst``).
 
 .. list-table::
@@ -277,7 +277,7 @@ is given (``runs/closure.rst``).
        their own, fed at the mean of the other registers, with at most one
        gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``).
      - clocks (port skew) and slack at both levels
-     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 231.7 ps at SS on 19 of 665 port registers (top repair 1, the clock round of ``make top-repair``, which laid the port groups' feeds around the lanes and aimed the groups again, ``runs/closure.rst`` Section 15; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): 13 south skid registers behind two bisection nodes in the spine and 3 skid registers in the spine on a feed of their own
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 68.8 ps at SS on 6 of 665 port registers and 41.9 ps at FF (top repair 2, the two rounds of ``make top-repair``, which also hang late leaves of a port group earlier and aim the groups on extracted parasitics, ``runs/closure.rst`` Section 16; top repair 1: 231.7 ps on 19; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): three south skid registers in the spine on their own feed (+65 ps) and four middle skid registers at -48 ps; the top's ECO 64.2 ps
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -287,7 +287,7 @@ is given (``runs/closure.rst``).
        no register can hold it a cycle ahead. The skid register keeps three
        gates (R39).
      - setup at SS at the top
-     - open: -127.4 ps at SS on 175 endpoints (top repair 1; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -296,7 +296,7 @@ is given (``runs/closure.rst``).
      - Macro and lane feeds are repeated every 70 um from a tap beside their
        driver, and gate cloning is off at both levels.
      - clocks (slew) at the top
-     - open: 116.4 ps at TT on 24 of 7,068 clock pins, worst a link register (top run 22 and top repair 1; top run 19b: 87.4 ps on 1; top run 16: 154.7 ps on 22, was 296.1 ps on 102); the feeds of macros, gates and port groups are now repeated as aimed, and laid around the lanes (top repair 1)
+     - top passed: 32.9 ps at TT, no pin over 60 ps (top repair 2, whose clock round gives registers more than 40 um from their clock driver a buffer of their own, ``runs/closure.rst`` Section 16; top repair 1: 116.4 ps on 24 of 7,068, link registers 54 to 77 um from their leaf buffers; top run 16: 154.7 ps on 22, was 296.1 ps on 102); the top's ECO 34.6 ps
    * - R28
      - The top drops 4.10% (VSS) and 3.55% (VDD) against 2.0%, worst at
        ``u_lane3``.
@@ -318,7 +318,7 @@ is given (``runs/closure.rst``).
      - Hot spots removed at their cause (R35, R37, the lane's link strip);
        the pass limit (40 and 30) only guards the run time.
      - routing and lvs at both levels
-     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations (top run 22 and top repair 1, and top run 19b after 9 passes; was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS passes with the supply pins on the M9 straps (top run 19b: 2 open nets at two stray M4 pins; top run 16: 1,122 at the lanes' pins)
+     - lane passed, 0 violations and 0 shorts (lane run 10, and after its routed repair); top passed in routing, 0 violations (top run 22, top repair 1 and top repair 2, and the ECO on it, and top run 19b after 9 passes; was 12 in top run 16), with the strap-end pins removed and stacked SRAMs 0.54 um apart; its LVS passes with the supply pins on the M9 straps (top run 19b: 2 open nets at two stray M4 pins; top run 16: 1,122 at the lanes' pins)
    * - R30
      - Slew misses on 52 (lane) and 136 (top) pins: repair buffers from
        placement drive wires that global routing lengthened.
@@ -329,13 +329,13 @@ is given (``runs/closure.rst``).
        installed kit, ``make lane-repair``), which route only the touched
        nets.
      - electrical at both levels
-     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 24 pins over at SS, worst 455.9 ps on a wire buffer of the dispatch logic (top repair 1; top run 22: 25; top run 19b: 22, worst 682.8 ps on an unrepeated feed; top run 16: 20, was 136); the top's repair on the installed kit has not been run, and its kit-update ECO left 2 pins, worst 351.1 ps (``runs/eco.rst`` Section 14)
+     - lane passed: no pin over a limit after five rounds of the routed repair, the fifth reading the SPEF per corner and routing the clock net of the last three FF misses again on M5 and M6 (whole run SIGNOFF PASS, ``runs/eco.rst`` Section 10; was 52 in lane run 7); top open, 2 pins over at SS, worst 337.1 ps on a long-wire repeater (top repair 2, whose repair round sizes every driver of a miss, buffers those with no larger master and repeats the wire to each split buffer, ``runs/closure.rst`` Section 16; top repair 1: 24, worst 455.9 ps; top run 16: 20, was 136); the top's kit-update ECO passes with none over (``runs/eco.rst`` Section 15)
    * - R31
      - The kit update costs 24.4 ps (lane) and 37.9 ps (top) of setup.
      - medium
      - Repair aims 30 ps (lane) and 40 ps (top) past zero at SS.
      - ``scripts/kit_update_timing.tcl``
-     - open: lane reached +18.6 ps (lane run 10 after five repair rounds) and read -9.2 ps on the updated kit before the ECO's repair, which met +11.2 ps and signed off (``runs/eco.rst`` Sections 11 and 12); the top did not reach its margin: -127.4 ps at SS on the installed kit (top repair 1), -154.0 ps on the updated kit before the ECO's repair and -157.2 ps after it (``runs/eco.rst`` Section 14)
+     - open: lane reached +18.6 ps (lane run 10 after five repair rounds) and read -9.2 ps on the updated kit before the ECO's repair, which met +11.2 ps and signed off (``runs/eco.rst`` Sections 11 and 12); the top did not reach its margin: -141.8 ps at SS on the installed kit (top repair 2), -173.5 ps on the updated kit before the ECO's repair and -172.4 ps after it (``runs/eco.rst`` Section 15)
    * - R32
      - The routed pictures show neither macros nor cells.
      - low
@@ -401,4 +401,4 @@ is given (``runs/closure.rst``).
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -127.4 ps at SS on 175 endpoints (top repair 1; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)

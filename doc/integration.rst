@@ -22,31 +22,43 @@ on M1 to M6. M8 and M9 carry power only.
 The ports, beats and registers are specified in "Bangkok-MVS Interface". The
 figures below come from the frozen database of each level and its whole
 sign-off run, and each names the run that gave it. The frozen lane is lane run
-10 after its five rounds of routed repair. The frozen top is top repair 1,
-which is top run 22 after the clock round of ``make top-repair``, in which the
-port groups' clock feeds were laid around the lanes and aimed again. Top
-repair 1 reads the frozen lane's views, and its sign-off found the lane's final
-LEF equal to the one that the top was laid out with. The state of each
-database is given below.
+10 after its five rounds of routed repair. The frozen top is top repair 2,
+which is top run 22 after the two rounds of ``make top-repair`` ("Run record:
+closure of the lane and the top (runs 8 to 16)", Sections 15 and 16). The
+clock round laid the port groups' clock feeds around the lanes, hung late
+leaves of the port groups from earlier nets and gave registers far from their
+clock driver a buffer of their own. The repair round, on the installed kit,
+aimed the port groups again on extracted parasitics and repaired slew, setup
+and hold, with the document port's inputs left out of the hold repair and the
+hold buffers bounded at 2% of the instances. Top repair 2 reads the frozen
+lane's views, and its sign-off found the lane's final LEF equal to the one
+that the top was laid out with. The state of each database is given below.
 
 ======================  =======================================  ================================
 Database                Run                                      Whole sign-off run
 ======================  =======================================  ================================
 lane, frozen            lane run 10 after five repair rounds     SIGNOFF PASS, 28 checks passed
 lane, kit-update ECO    ECO on the frozen lane (Section 9)       SIGNOFF PASS, 29 checks passed
-top, frozen             top repair 1                             SIGNOFF OPEN, 26 checks passed
+top, frozen             top repair 2                             SIGNOFF FAIL, 26 checks passed
+top, kit-update ECO     ECO on top repair 2 (Section 9)          SIGNOFF FAIL, 27 checks passed
 ======================  =======================================  ================================
 
-Top repair 1 is not signed off. Setup misses by 127.4 ps at SS on 175
-endpoints, the document port registers, whose load enable runs from the
-dispatch logic out to the input muxes beside the west pins and back. Hold
-misses by up to 62.4 ps at SS (23 endpoints) and 49.3 ps at FF (193
-endpoints), mostly on inputs of the document port (Section 4.1). The
-port-register skew and the clock slew are open as given in Section 2.1, and 24
-pins exceed the slew limit of 320 ps at SS. The top's kit-update ECO starts
-from top repair 1 (Section 9).
+Top repair 2 is not signed off. Its whole sign-off run failed the ``clocks``
+check only because the pending entry of the clock slew had no miss left under
+it. With that entry removed, ``clocks`` was run again on its own and is open
+on the port-register skew alone (Section 2.1). Setup misses by 141.8 ps at SS
+on 268 endpoints (-9.95 ns in all), 223 of them document port registers,
+whose load enable runs from the dispatch logic out to the input muxes beside
+the west pins and back, and by 6.1 ps at TT on one. Hold misses by up to
+30.7 ps at SS (3 endpoints), 21.4 ps at TT (4) and 23.3 ps at FF (22). All
+but one are inputs of the document port (Section 4.1). The exception, and the
+worst at FF, is the scan path from ``u_doc_in/outstanding_q[7]`` to
+``dn_tag_q[2]``, which also misses by 7.2 ps at TT. Two pins exceed the slew
+limit of 320 ps at SS, the worst 337.1 ps at ``wire19796/A``. Routing, DRC,
+LVS and the IR drop pass. The top's kit-update ECO starts from top repair 2
+(Section 9).
 
-The lanes are placed as follows in top repair 1, so that their link pins face
+The lanes are placed as follows in top repair 2, so that their link pins face
 the centre of the spine.
 
 ============  ==========  ===========  ===================
@@ -66,28 +78,32 @@ Instance      Position    Orientation  Origin (um)
 
 The three clocks are asynchronous to one another, and no phase or frequency
 relation between them is needed. They are listed below with the mean arrival
-at the port registers in the sign-off run of top repair 1, from which every
+at the port registers in the sign-off run of top repair 2, from which every
 port budget of Section 4 is counted.
 
 ==============  =========  ============  ==========================  ====================
 Clock pin       Period     Shift period  Mean arrival SS / TT / FF   Pin
 ==============  =========  ============  ==========================  ====================
-``clk``         909 ps     10 ns         639 / 481 / 392 ps          west, middle window
-``pt_clk``      1,000 ps   10 ns         291 / 226 / 190 ps          north
+``clk``         909 ps     10 ns         639 / 481 / 393 ps          west, middle window
+``pt_clk``      1,000 ps   10 ns         290 / 226 / 190 ps          north
 ``ring_clk``    10 ns      10 ns         242 / 186 / 155 ps          west, north window
 ==============  =========  ============  ==========================  ====================
 
 The constraints allow 27 ps of setup and 8 ps of hold uncertainty on every
 clock, which must cover the chip's jitter. The chip's tree must bring each
 clock to the block's pin early by the mean arrival above, or the difference
-comes out of the external budgets. In top repair 1 the ``pt_clk`` and
-``ring_clk`` port registers lie within 16.3 and 5.7 ps of their mean at SS.
-The ``clk`` port registers lie within 231.7 ps at SS, against the limit of
-45.45 ps, and 19 of the 665 are over the limit (9 at TT, 5 at FF). Sixteen of
-them are south skid registers of the document port, the worst
-``u_doc_in/skid_south_q[51]``. The clock slew reaches 116.4 ps at TT on 24 of
-7,068 clock pins, against 60 ps, the worst at the link register
-``g_link[2].up_word_q[38]``.
+comes out of the external budgets. In top repair 2 the ``pt_clk`` and
+``ring_clk`` port registers lie within 16.5 and 5.7 ps of their mean at SS.
+The ``clk`` port registers lie within 68.8 ps at SS, against the limit of
+45.45 ps, and 6 of the 665 are over the limit. At TT they lie within 51.9 ps
+with 4 over, and at FF within 41.9 ps, which passes. The worst is the south
+skid register ``u_doc_in/skid_south_q[87]``. The spread comes from three
+south skid registers that stand in the spine on their own feed from the south
+gate (+65 ps) and four middle skid registers at -48 ps, whose group is aimed
+by its mean ("Run record: closure of the lane and the top (runs 8 to 16)",
+Section 16). The clock slew reaches 32.9 ps at TT, at
+``u_score_out/score_data[60]``, and none of the 7,068 clock pins exceeds the
+limit of 60 ps.
 
 2.2 Resets
 ----------
@@ -127,7 +143,7 @@ The supply nets are ``VDD`` and ``VSS``. The lanes have M1 and M2 rails and M5
 and M6 straps, with their supply pins on M6 (24 straps a rail at a 5.4 um
 pitch). The top adds rails and straps in the spine and a mesh on M7, M8 and M9
 over the whole die, which is joined to the M6 pins of the lanes. In top repair
-1 each rail has a pin on every one of its M9 straps, 86 a rail.
+2 each rail has a pin on every one of its M9 straps, 86 a rail.
 
 The grid is designed for supply fed along the M9 straps by bumps on a 50 um
 pitch. This is an assumption of the package. It must place the bumps of each
@@ -140,7 +156,7 @@ The drop analysis takes the feed points that ``scripts/power_sources.tcl``
 writes from the top database into the top's sign-off configuration: 54 bumps a
 rail in six rows 50 um apart, the two rails offset by half a pitch, each bump a
 16 um pad over three or four M9 straps (177 points a rail), and every edge
-within 20.9 um of a bump. The sign-off run of top repair 1 read these points.
+within 20.9 um of a bump. The sign-off run of top repair 2 read these points.
 
 3.2 IR-drop share
 -----------------
@@ -153,7 +169,7 @@ levels as given below, with the drops measured at 0.70 V (TT).
 Level      Path                             Share          VDD                     VSS
 =========  ===============================  =============  ======================  ======================
 top        bumps to the top's cells and     2.0%, 14 mV    1.21%, 8.44 mV          1.51%, 10.60 mV
-           the lanes' M6 pins                              (top repair 1)          (top repair 1)
+           the lanes' M6 pins                              (top repair 2)          (top repair 2)
 lane       M6 pins to the lane's cells      0.5%, 3.5 mV   0.49%, 3.41 mV          0.44%, 3.05 mV
                                                            (lane run 10, repair)   (lane run 10, repair)
 sum                                         2.5%, 17.5 mV  1.69%, 11.85 mV         1.95%, 13.65 mV
@@ -162,7 +178,7 @@ sum                                         2.5%, 17.5 mV  1.69%, 11.85 mV      
 All these figures are estimates, because the SRAM views are typical only. The
 top's also rest on the lane abstract, since each lane draws the power of its
 own sign-off run (47.56 mW) through its M6 pins. The top's figures come from
-the whole sign-off run of top repair 1, with its worst spots at ``u_lane3``
+the whole sign-off run of top repair 2, with its worst spots at ``u_lane3``
 (393.3, 68.9) um for VDD and at ``u_lane1`` (73.4, 69.3) um for VSS. Each
 level is within its share, and the sum is within 2.5% on both rails. The
 lane's kit-update ECO reads 0.465% and 0.444% (Section 9), and the drop of the
@@ -186,7 +202,7 @@ fakeram7_256x34       top    2               1.2 mW      2.4 mW
 
 The power of the workload at TT was 47.56 mW for a lane (lane run 10 after its
 five repair rounds), 29.54 mW of it in its six SRAMs, and 268.9 mW for the top
-with four lanes (top repair 1), 250.0 mW of it in the lanes and SRAMs. The
+with four lanes (top repair 2), 250.0 mW of it in the lanes and SRAMs. The
 lane's kit-update ECO read 48.02 mW. These are estimates, since the SRAM views
 are typical only, and the top's rests on the lanes' own runs.
 
@@ -218,11 +234,13 @@ which also pass through an AND with the synchronized reset, and
 ``scan_en`` drives the scan flip-flops directly. The reset pins are
 asynchronous and have no external delay.
 
-In top repair 1 inputs of the document port miss hold against the minimum
-delay of 0 by up to 62.4 ps at SS and 49.3 ps at FF, the worst into the middle
-skid window, because some of their registers are clocked after the mean
-arrival from which the budget counts. This is one of the open items of
-Section 1.
+In top repair 2 inputs of the document port miss hold against the minimum
+delay of 0 by up to 30.7 ps at SS and 21.4 ps at TT, all into the middle skid
+window, and by up to 22.4 ps at FF, into the middle skid window and 18 port
+registers. Some of their registers are clocked after the mean arrival from
+which the budget counts. The repair round left these inputs out of its hold
+repair, as the kit-update ECO does (Section 9). This is one of the open items
+of Section 1.
 
 4.2 West-edge pins
 ------------------
@@ -230,7 +248,7 @@ Section 1.
 Over a lane only M7 to M9 are free, and M7 runs north to south, so the 396 west
 pins lie in three windows on M4 and M6 (``flow/mvs_top/pins.tcl``). The windows
 keep 1.08 um clear of the die corners. Their contents are given below from
-north to south, with the span of pin centres in top repair 1.
+north to south, with the span of pin centres in top repair 2.
 
 ========  ==================  ==================  ============================================  ====
 Window    Allowed y (um)      Used y (um)         Ports                                         Pins
@@ -256,7 +274,7 @@ layout. The pins are fixed before the kit-update ECO, which keeps them.
 ------------------------
 
 The pass-through pins lie within the width of the spine on M5 and M7. In top
-repair 1, ``pt_in``, ``pt_clk`` and ``pt_rst_n`` used x = 173.20 to 298.70 um
+repair 2, ``pt_in``, ``pt_clk`` and ``pt_rst_n`` used x = 173.20 to 298.70 um
 on the north edge, and ``pt_out`` x = 175.36 to 301.93 um on the south edge
 (pin centres). The scan ports lie on the south edge below the logic column, on
 M5 and M7, at x = 208.38 to 258.35 um.
@@ -291,27 +309,25 @@ stage 2 to ``pt_out``  at most 450 ps from ``pt_out`` to   about 420 ps
 =====================  ==================================  ===========================
 
 The worst slack of each group of ``pt_clk`` paths in the sign-off run of top
-repair 1 is given below, with the external delays above, setup at SS and hold
+repair 2 is given below, with the external delays above, setup at SS and hold
 at FF, where each group has its least hold slack. The setup figures are those
 of the ``func`` mode, and hold is the same in both modes.
 
 =============================================  ==========  ==========  ========================================
 Paths                                          Setup, SS   Hold, FF    Worst path
 =============================================  ==========  ==========  ========================================
-``pt_in`` into stage 1                         +273.0 ps   +12.2 ps    ``pt_in[458]`` (setup), ``pt_in[434]``
+``pt_in`` into stage 1                         +272.9 ps   +12.5 ps    ``pt_in[458]`` (setup), ``pt_in[434]``
                                                                        (hold)
-into stage 2, from stage 1 and the reset       +401.1 ps   +100.8 ps   reset to ``pt_out[232]`` (setup),
-                                                                       stage 1 to ``pt_out[176]`` (hold)
-stage 2 to ``pt_out``                          +334.4 ps   +43.8 ps    ``pt_out[186]`` (setup), ``pt_out[510]``
+into stage 2, from stage 1 and the reset       +402.0 ps   +100.8 ps   reset to ``pt_out[232]`` (setup),
+                                                                       stage 1 to ``pt_out[209]`` (hold)
+stage 2 to ``pt_out``                          +334.3 ps   +44.1 ps    ``pt_out[186]`` (setup), ``pt_out[510]``
                                                                        (hold)
-scan paths of chains 7 and 8                   +221.5 ps   -0.8 ps     ``scan_in[8]`` into stage 1 (setup),
-                                                                       ``scan_in[7]`` into stage 2 (hold)
+scan paths of chains 7 and 8                   +222.9 ps   +10.0 ps    ``scan_in[8]`` into stage 1 (setup),
+                                                                       within chain 7, into ``pt_out[294]``
+                                                                       (hold)
 =============================================  ==========  ==========  ========================================
 
-Every path on ``pt_clk`` meets setup at every corner. The data paths of the
-bus meet hold at every corner, and the only hold miss on ``pt_clk`` is
-``scan_in[7]`` into stage 2 at FF, one of the 193 hold misses of Section 1
-(+0.3 ps at TT, +4.5 ps at SS).
+Every path on ``pt_clk`` meets setup and hold at every corner, in both modes.
 
 6 Register ring
 ===============
@@ -340,7 +356,7 @@ lane macro and have top ports of their own. Chain k of ``u_lane<n>`` is
 shifted through ``lane_scan_in[2n+k]`` and ``lane_scan_out[2n+k]``, and each
 of these 16 ports passes through one register on ``clk`` beside its south
 pin, so a lane chain shifts one cycle longer at each end than inside the lane.
-The chains of top repair 1 are listed below, as ``scripts/scan_chains.py``
+The chains of top repair 2 are listed below, as ``scripts/scan_chains.py``
 traced them in its final netlist with the frozen lane's netlist.
 
 =============================  ============  ==============================  ======
@@ -357,8 +373,9 @@ Chain bits                     Clock         Contents                        Len
 The trace found ten plain flip-flops outside the chains. The lane chains hold
 2,323 and 2,322 flip-flops (lane run 10). A full shift takes 2,325 cycles,
 23.3 us at 100 MHz. ``scripts/scan_shift.sh`` shifted all 18 chains
-without error on the netlists of top repair 1 with the frozen lane, and of
-the top's ECO with the lane's ECO (2,825 shift cycles each).
+(25,638 flip-flops) without error on the netlists of top repair 2 with the
+frozen lane, and of the top's ECO on top repair 2 with the lane's ECO
+(2,825 shift cycles each).
 
 8 Hand-off views
 ================
@@ -370,8 +387,8 @@ the top's ECO with the lane's ECO (2,825 shift cycles each).
 (``HANDOFF_OUT``), one folder a level. ``make handoff`` runs it on the
 kit-update ECO databases that ``eco/eco.sh`` writes (``build/eco/mvs_lane`` and
 ``build/eco/mvs_top``). ``make handoff-frozen`` (``scripts/handoff.sh
-frozen``) runs it on the frozen databases, the lane after its repair rounds and
-top repair 1 (``build/mvs_lane/repair`` and ``build/mvs_top/repair``). Each
+frozen`` into ``build/handoff_frozen``) runs it on the frozen databases, the lane after its repair rounds and
+top repair 2 (``build/mvs_lane/repair`` and ``build/mvs_top/repair``). Each
 level's databases are read from their results folder, which ``HANDOFF_LANE``
 and ``HANDOFF_TOP`` can replace, and ``HANDOFF_LEVELS`` limits the levels. The
 top is timed with the lane's Liberty of the same hand-off, so a top alone needs
@@ -406,12 +423,11 @@ after four of its repair rounds, a trial of the lane's ECO, and top run 16. It
 wrote every view of them. Reading only the top's views of top run 16 in
 OpenSTA (netlist, SS SPEF, ``func`` SDC, the kit's SS Liberty and the lane's
 slow model) gave that run's sign-off setup figures at SS: -125.6 ps worst,
--5.06 ns in all, and +62.2 ps on ``pt_clk``. On the databases of this note,
-``make handoff-frozen`` (into a folder of its own) wrote every view of the
-frozen lane and top repair 1 in 4 minutes, and ``make handoff`` wrote those
-of the lane's ECO and the top's ECO (lane first, then the top with
-``HANDOFF_LEVELS``, 3 minutes in all). The hand-off views were not read back
-in OpenSTA for these databases.
+-5.06 ns in all, and +62.2 ps on ``pt_clk``. ``make handoff-frozen`` (into
+``build/handoff_frozen``) wrote every view of the frozen lane and top repair 2
+in 4 minutes, and ``make handoff`` wrote those of the lane's ECO and the top's
+ECO on top repair 2 (lane first, then the top, 4 minutes). Those views were
+not read back in OpenSTA.
 
 8.2 Lane abstract
 -----------------
@@ -428,7 +444,7 @@ The slow session also writes the abstract with ``write_abstract_lef
 -bloat_occupied_layers``. ``eco/eco.sh`` writes the views of the lane's ECO
 for the top with the same script. For the trial of the lane's ECO, the views
 of the hand-off were byte for byte those that ``eco/eco.sh`` had written. The
-frozen lane's views, which top repair 1 reads, come from
+frozen lane's views, which top repair 2 reads, come from
 ``flow/mvs_lane/write_views.tcl`` in the same way.
 
 The abstract is a 146.88 x 127.17 um block. Its 290 signal pins lie on M4
@@ -443,7 +459,7 @@ Every figure of the top that times a path through a lane rests on these
 models, and the SRAM views under them are typical only, so such figures are
 estimates. Flat timing of both netlists with their own parasitics
 (``scripts/flat_timing.sh``) was read on top run 13 alone, not on top repair
-1.
+2.
 
 8.3 Parasitics
 --------------
@@ -518,28 +534,49 @@ IR drop VDD / VSS           0.487 / 0.435%    0.465 / 0.444%
 Power, workload at TT       47.56 mW          48.02 mW
 ==========================  ================  ================
 
-The top's ECO starts from top repair 1 with the lane's ECO views ("Run
-record: routed repairs and kit-update ECOs", Section 14). The top holds no
-banned cell, so nothing was swapped. The ECO repaired setup, hold and slew on
-the updated kit, left the document port's inputs out of its hold repair and
-routed 2,356 nets again with 0 violations. Its changes are given below;
-``reconnected`` counts the loads that moved onto a new buffer's net.
+The top's ECO (``make eco-top``) starts from top repair 2 with the lane's ECO
+views. The top holds no banned cell, so nothing was swapped. On the updated
+kit, before its repair, the ECO's own timing read setup -173.5 ps at SS and
+hold -28.4 ps at FF. The ECO repaired setup, hold and slew on the updated kit,
+left the document port's inputs out of its hold repair and routed the 508 nets
+that it changed again (780 signal nets in the detailed route) with 0
+violations in 36 minutes. No banned instance is left among its 158,032 cells.
+Its changes are given below, where ``reconnected`` counts the loads that moved
+onto a new buffer's net.
 
 =========  ========  =======  =====  =======  =====  ========  ===========  ===========
 Level      Swapped   Resized  Added  Removed  Moved  Rewired   Reconnected  Nets routed
 =========  ========  =======  =====  =======  =====  ========  ===========  ===========
-top        0         74       1,142  0        0      34        1,749        2,356
+top        0         82       124    0        0      32        282          508
 =========  ========  =======  =====  =======  =====  ========  ===========  ===========
 
-The top's ECO is not signed off. Its sign-off figures against the frozen top
-are given below, worst over both modes; paths through an SRAM are estimates.
+The top's ECO is not signed off. Its whole sign-off run said SIGNOFF FAIL with
+27 checks passed, ``frozen`` among them. The ``clocks`` and ``electrical``
+checks failed on their pending entries of slew, which had no miss left under
+them, and ``clocks`` is also open on the port-register skew. The ``slack``
+check is open. Routing, DRC, LVS, the IR drop and ``levels`` (the lane's ECO
+run says PASS) pass. The sign-off figures of the top's ECO on top repair 2 are
+given below against top repair 2, worst over both modes. The drop, the power
+and every path through an SRAM are estimates.
 
 ==========================  ================  ================
 Figure                      Frozen top        Top ECO
 ==========================  ================  ================
 Kit                         installed         updated
-Setup at SS                 -127.4 ps (175)   -157.2 ps (275)
-Hold at FF                  -49.3 ps (193)    -46.2 ps (22)
-Slew pins over 320 ps (SS)  24                2
+Setup at SS                 -141.8 ps (268)   -172.4 ps (264)
+Setup at TT                 -6.1 ps (1)       -16.4 ps (3)
+Hold at FF                  -23.3 ps (22)     -18.4 ps (16)
+Hold at SS                  -30.7 ps (3)      -20.7 ps (2)
+Slew pins over 320 ps (SS)  2                 0
+Port-register skew at SS    68.8 ps (6)       64.2 ps (6)
+Clock slew at TT            32.9 ps           34.6 ps
+IR drop VDD / VSS           1.21 / 1.51%      1.22 / 1.53%
+Power, workload at TT       268.9 mW          271.2 mW
 Banned instances            0                 0
 ==========================  ================  ================
+
+In the ECO's own timing the kit update cost top repair 2 31.7 ps of setup at
+SS, and the repair won back 1.1 ps. The worst paths are still the document
+port's load-enable paths (``u_doc_in/port_q[264]`` to
+``u_doc_in/port_q[8]``), which the repair did not shorten. Every hold miss of the top's ECO is an input of the document port,
+into the middle skid window and the port registers.

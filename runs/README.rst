@@ -63,6 +63,7 @@ top repair 1  sign-off (9)    -127.4      -7,318    -49.3      0          0     
 top ECO       sign-off (10)   -157.2      -13,990   -46.2      0          0       6,192 um2  eco.rst
 lane run 13   repair 6 (11)   +14.0       0         +6.2       -          0       not read   closure.rst
 top repair 2  sign-off (12)   -141.8      -9,951    -23.3      0          0       6,183 um2  closure.rst
+top ECO 2     sign-off (13)   -172.4      -13,270   -18.4      0          0       6,199 um2  eco.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -104,6 +105,11 @@ of ``eco/eco.tcl``, read by the ECO's own timing (1 slew pin left); no
 then a repair round), the frozen top. SIGNOFF FAIL on a pending row with
 nothing left under it, then OPEN once that row was removed (``runs/closure.rst``
 Section 16).
+
+(13) The kit-update ECO on top repair 2 (``make eco-top``), read with the
+updated kit's Liberty and extraction rules. SIGNOFF FAIL on two pending rows
+with nothing left under them, then OPEN once they were removed
+(``runs/eco.rst`` Section 15).
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

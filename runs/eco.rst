@@ -742,3 +742,71 @@ minutes in all), each level with its ``manifest.tsv`` and its
 Own check: ``scripts/scan_shift.sh mvs_top`` on the top's ECO database with
 the lane's ECO database shifted all 18 chains without error (0 failing
 chains of 18, 25,638 flops, 2,825 shift cycles).
+
+15 Top: ECO on top repair 2
+===========================
+
+The frozen top is now top repair 2 (``runs/closure.rst`` Section 16), and
+``make eco-top`` was run again from it with the lane's ECO views, on 8
+threads, with the changed slew step of ``eco/eco.tcl``. The settings are
+those of Section 14 (document port inputs out of the hold repair, hold
+buffers bounded at 2%).
+
+.. code-block:: text
+
+   make eco-top
+   eco: before setup SS  -173.5 ps (TNS -17380.9), TT   -24.2, FF   +20.9, 368 endpoints
+   eco: before hold SS   -24.0 ps, TT   -17.2, FF   -28.4 (TNS -113.7), 22 endpoints
+   eco: before 3 slew and 0 capacitance violations
+   eco: 0 banned instances of mvs_top swapped for their LVT twins
+   eco:  140 s  5 drivers of slew or capacitance misses sized up, 0 with no larger master
+   eco:  141 s  5 nets of slew misses split, 5 repeaters on the wires to the split buffers
+   eco:  313 s  changes: 0 swapped, 82 resized, 124 added, 0 removed, 0 moved, 32 rewired, 282 reconnected, 508 nets to route again
+   eco: detailed route in 36 min, 0 violations left
+   eco: after  setup SS  -172.4 ps (TNS -13305.5), TT   -16.7, FF   +25.3, 264 endpoints
+   eco: after  hold SS   -23.9 ps, TT   -17.0, FF   -18.5 (TNS -79.2), 16 endpoints
+   eco: after  0 slew and 0 capacitance violations
+
+The kit update cost the frozen top 31.7 ps of setup at SS (-141.8 to
+-173.5 ps before the repair), on the document port's load-enable paths as
+before, and the repair recovered 1.1 ps of it. Far fewer cells were added
+than on top repair 1 (124 against 1,142), because the frozen top's own
+repair round had already placed the hold buffers of the core and scan paths.
+
+``signoff run signoff/mvs_top_eco.toml --record -j 8`` on the result said
+SIGNOFF FAIL with 27 checks passed. ``clocks`` and ``electrical`` failed only
+on pending rows with nothing left under them: the ECO's clock slew (34.6 ps
+at TT against 60) and pin slew (worst 319.9 ps at SS against 320) now pass.
+Both rows were removed and the two checks were read again with ``--only
+clocks,electrical``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 92 s
+   OPEN  clocks       20 of 22 items passed, 786 s
+   SIGNOFF PARTIAL mvs_top_eco (not signed off): 1 passed; open: clocks; not run: ...
+
+The figures of the whole run, against the ECO of Section 14:
+
+====================================  ===================  ===================
+Sign-off figure                       ECO on top repair 1  ECO on top repair 2
+====================================  ===================  ===================
+Setup at SS (ps)                      -157.2 (275)         -172.4 (264)
+Setup at TT (ps)                      -16.5 (3)            -16.4 (3)
+Hold at FF (ps)                       -46.2 (22)           -18.4 (16)
+Hold at SS (ps)                       -58.6 (7)            -20.7 (2)
+Port skew at SS (ps)                  228.8 (19 of 665)    64.2 (6 of 665)
+Port skew at FF (ps)                  135.2 (5)            41.7 (passes)
+Clock slew at TT (ps)                 126.1 (24 pins)      34.6 (passes)
+Slew pins over 320 ps at SS           2                    0
+IR drop, VDD and VSS                  1.22%, 1.53%         1.22%, 1.53%
+Power at TT, workload (mW)            271.2                271.2
+====================================  ===================  ===================
+
+``[frozen]``, levels, routing, DRC, LVS, IR, equivalence, the bench and the
+gate simulation pass, and no banned instance is left (0 of 158,032 cells).
+Every hold miss left is a document port input, which the ECO leaves out of
+its repair: three into the middle skid window and 13 into port registers
+that the trims aim late for setup. Own check: ``scripts/scan_shift.sh
+mvs_top`` on this ECO's database with the lane's ECO database shifted all
+18 chains without error.

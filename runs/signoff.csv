@@ -44,16 +44,16 @@ mvs_top,wire_length_um,873455
 mvs_top_eco,bench_decision_cycles,8
 mvs_top_eco,bench_prune_cycles_per_ktoken,1000
 mvs_top_eco,bench_survivor_cycles,2048
-mvs_top_eco,cell_area_um2,6191.56
+mvs_top_eco,cell_area_um2,6198.86
 mvs_top_eco,core_area_um2,129669
 mvs_top_eco,die_area_um2,129921
 mvs_top_eco,excepted_endpoints,452
 mvs_top_eco,exceptions,7
-mvs_top_eco,hold_slack_ns,-0.058557
+mvs_top_eco,hold_slack_ns,-0.020741
 mvs_top_eco,max_delays_ns,10.909
 mvs_top_eco,period_ns,0.909
-mvs_top_eco,power_mw,271.175
-mvs_top_eco,setup_slack_ns,-0.157229
+mvs_top_eco,power_mw,271.17
+mvs_top_eco,setup_slack_ns,-0.172374
 mvs_top_eco,synth_cells,35618
 mvs_top_eco,timed_endpoints,34024
-mvs_top_eco,wire_length_um,873482
+mvs_top_eco,wire_length_um,872449

@@ -35,19 +35,20 @@ are in `runs/`.
 | Plain channels between lanes | at most 12 um | 11.98 um | check_floorplan, top run 10 |
 | Die | about 1.6 : 1 | 466.722 x 278.37 um (1.68 : 1), a goal at RTL freeze | top run 10, 62cdf17 |
 | Core clock, SS 0.63 V 100 C | 909 ps, 27 ps setup and 8 ps hold uncertainty | in every SDC | |
-| Scan chains | per clock domain, through every flop but the reset synchronizers | lane 2 chains (2,323 and 2,322), shift passes (lane run 10); at the top, 10 own chains (813 x 7, 512, 512, 327) and 8 lane chains on their own ports, all 18 shift without error on top repair 1 and on the top's ECO with the lane's ECO | `scripts/scan_shift.sh` |
+| Scan chains | per clock domain, through every flop but the reset synchronizers | lane 2 chains (2,323 and 2,322), shift passes (lane run 10); at the top, 10 own chains (813 x 7, 512, 512, 327) and 8 lane chains on their own ports, all 18 shift without error on top repair 2 and on its ECO with the lane's ECO | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
 | Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, overflowed and were stopped) | top runs 10 to 19b and 22 |
-| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -127.4 ps (175 endpoints, the document port's load-enable paths; top run 22: -128.0 ps on 158); after the kit-update ECO lane +11.2 ps, top -157.2 ps (275 endpoints) | signoff, lane run 10 after five repair rounds, top repair 1 (ea5aea8), the ECOs (top 0dcc4b5) |
-| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -49.3 ps at FF (193 endpoints) and -62.4 ps at SS (23), document port inputs (top run 22: -93.5 ps on 497); after the ECO lane +4.8 ps, top -46.2 ps at FF (22 endpoints, document port inputs, which its hold repair leaves out) | as above |
-| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 231.7 ps on 19 of 665 (south skid registers behind two bisection nodes in the spine; top run 22: 294.5 ps on 203) | signoff clocks, as above |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths; top repair 1: -127.4 ps on 175); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints) | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220) |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3) (top repair 1: -49.3 ps on 193); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out) | as above |
+| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 68.8 ps on 6 of 665 at SS, 41.9 ps at FF (three south skid registers in the spine at +65 ps, four middle skid registers at -48 ps; top repair 1: 231.7 ps on 19); ECO 64.2 ps | signoff clocks, as above |
+| Clock slew | at most 60 ps | lane passes; top 32.9 ps at TT (top repair 1: 116.4 ps on 24 pins); ECO 34.6 ps | signoff clocks, as above |
 | Router violations | none | lane 0; top 0, LVS clean; both ECOs 0 | as above |
-| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top repair 1 |
-| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached (-127.4 ps on the installed kit, -154.0 ps on the updated one before the ECO's repair) | `runs/eco.rst` Sections 11, 12 and 14 |
+| Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top repair 2 |
+| Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached (-141.8 ps on the installed kit, -173.5 ps on the updated one before the ECO's repair) | `runs/eco.rst` Sections 11, 12 and 15 |
 | Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top 0 (none to swap: the top maps to LVT and RVT) | `eco/check_swap.sh`, `scripts/banned_cells.tcl`, `runs/eco.rst` |
-| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.9 mW with four lanes (top repair 1) | signoff power |
+| Power, workload at TT | | lane 47.56 mW (lane run 10 after five repair rounds), top 268.9 mW with four lanes (top repair 2) | signoff power |
 
 ## State
 
@@ -65,47 +66,56 @@ instances and signed off with 29 checks (setup +11.2 ps, hold +4.8 ps,
 
 The committed lane flow from a clean start (lane run 13, `runs/closure.rst`
 Section 12) routes with 0 violations, and after its repair rounds it stands
-at setup +14.8 ps and hold +6.1 ps, but its `signoff run` after three rounds
-said SIGNOFF FAIL on 6 slew and 3 capacitance pins (the repair's split
-buffers take an unrepeated wire) and one port register 65 ps early. The
-lane in sign-off is therefore not rebuilt from committed files alone.
+at setup +14.0 ps and hold +6.2 ps by the repair's own timing. Its `signoff
+run` after three rounds said SIGNOFF FAIL on 6 slew and 3 capacitance pins
+and one port register 65 ps early. The repair's slew step now buffers weak
+drivers and repeats the wire to each split buffer; a sixth round with it
+left 1 slew pin (800.6 ps at a split buffer whose 28.6 um connection was
+routed 333 um round the link strip). The lane in sign-off is therefore not
+rebuilt from committed files alone.
 
-The top is top repair 1 (`runs/closure.rst` Section 15): top run 22 after
-the clock round of `make top-repair`, which laid the port groups' clock
-feeds around the lanes and aimed the groups again. Its whole `signoff run
-signoff/mvs_top.toml --record` said SIGNOFF OPEN with 26 checks passed:
-routing, DRC, LVS, grid, IR (VDD 1.21%, VSS 1.51%), equivalence and the
-bench pass, and setup, hold, port skew, clock slew and pin slew stay open.
-The top's ECO (`make eco-top`, `runs/eco.rst` Section 14) found no banned
-cell to swap, repaired on the updated kit and routed 2,356 nets with 0
-violations. Its whole `signoff run signoff/mvs_top_eco.toml --record`
-said SIGNOFF OPEN with 27 checks passed: `[frozen]` (ports, logic, clock
-tree, pins, pin order, outline and the M8 and M9 grid unchanged), levels,
-routing, DRC, LVS and IR (VDD 1.22%, VSS 1.53%) pass, no banned instance is
-left, and setup (-157.2 ps at SS), hold (-46.2 ps at FF, -58.6 ps at SS),
-port skew (228.8 ps), clock slew (126.1 ps) and 2 slew pins stay open.
+The top is top repair 2 (`runs/closure.rst` Section 16): top run 22 after
+the two rounds of `make top-repair`. The clock round lays the port groups'
+feeds around the lanes, hangs late leaves of a group earlier, gives
+registers far from their clock driver a buffer of their own and aims the
+groups again; the repair round aims them on extracted parasitics and repairs
+slew, setup and hold. Its whole `signoff run signoff/mvs_top.toml --record`
+passed 26 checks, including routing, DRC, LVS, grid, IR (VDD 1.21%, VSS
+1.51%), equivalence, the bench and the clock slew (32.9 ps), and said SIGNOFF
+FAIL on a pending row with nothing left under it; with that row removed the
+clocks check reads OPEN. Setup (-141.8 ps at SS), hold (-23.3 ps at FF,
+-30.7 ps at SS), port skew (68.8 ps) and 2 slew pins stay open. The top's
+ECO (`make eco-top`, `runs/eco.rst` Section 15) found no banned cell to
+swap, repaired on the updated kit and routed 780 nets with 0 violations. Its
+whole `signoff run signoff/mvs_top_eco.toml --record` passed 27 checks
+(`[frozen]`, levels, routing, DRC, LVS, IR at 1.22% and 1.53%, no banned
+instance left, clock slew and pin slew) and said SIGNOFF FAIL on two pending
+rows with nothing left under them, which were removed; setup (-172.4 ps at
+SS), hold (-18.4 ps at FF, document port inputs only) and port skew (64.2
+ps) stay open.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Top setup, -127.4 ps at SS (-157.2 ps after the kit update): the document
+* Top setup, -141.8 ps at SS (-172.4 ps after the kit update): the document
   port's load enable runs 330 um out to the input muxes that the placer puts
   beside the west pins, and back. Moving each port bit to the spine met
   setup at placement but overflowed global routing at the north-west lane's
   corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`).
-* Top hold, -49.3 ps at FF on 193 endpoints (-46.5 ps on 22 after the ECO):
+* Top hold, -23.3 ps at FF on 22 endpoints (-18.4 ps on 16 after the ECO):
   document port inputs, whose hold buffers the full west windows cannot
-  hold. Buffers placed by the ECO were legalized up to 130 um away and
-  missed setup by 863 ps, so the ECO leaves these inputs out.
-* Top port skew, 231.7 ps on 19 of 665 port registers: south skid
-  registers behind two bisection nodes in the spine, and three skid
-  registers in the spine on a feed of their own (was 294.5 ps on 203).
-* Top clock slew, 116.4 ps at TT on 24 link-register pins, not traced, and
-  24 slew pins on the frozen top (2 after the ECO).
+  hold, and one scan path left at the repair round's bound. Buffers placed
+  by the ECO were legalized up to 130 um away and missed setup by 863 ps, so
+  both repairs leave these inputs out.
+* Top port skew, 68.8 ps at SS on 6 of 665 port registers: three south skid
+  registers in the spine on their own 280 um feed from the south gate (+65
+  ps), and four middle skid registers at -48 ps, since the trims aim a
+  group's mean, not its range.
+* Two slew pins on the frozen top (337.1 ps at SS), none after the ECO.
 * Lane run 13 (the committed lane flow from a clean start) does not reach
   SIGNOFF PASS, as above.
 * `make signoff` has not been run end to end. The hand-off views were built
-  from the ECO databases of this state (`make handoff`), not from a clean
-  run.
+  from the databases of this state (`make handoff`, `make handoff-frozen`),
+  not from a clean run.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
@@ -139,7 +149,7 @@ a goal of at most 129,922 um2).
 | `make signoff` | both levels from a clean checkout to GDS with their routed repairs, both kit-update ECOs, `signoff run` on the four configurations, the own checks, banned-cell counts and the hand-off (`scripts/signoff.sh`); takes hours and has not yet been run end to end |
 | `make lane-gds`, `make top-gds` | each level to GDS with its routed repair (`make lane-repair`, `make top-repair`), with the lane's views for the top |
 | `make eco-lane`, `make eco-top` | the kit-update ECO of each level on its frozen database, into `build/eco/` |
-| `make handoff`, `make handoff-frozen` | GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty, from the ECO databases (or the frozen ones), in `build/handoff/` |
+| `make handoff`, `make handoff-frozen` | GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty, from the ECO databases in `build/handoff/` (the frozen ones in `build/handoff_frozen/`) |
 | `make kit-update` | derives the updated ASAP7 kit into `build/kit_update/derived` and checks it |
 | `make pictures` | draws the routed levels from their GDS into `runs/` |
 | `make bench` | the twelve bench runs at both levels |
