@@ -781,8 +781,41 @@ foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
         }
         set miss [expr {[cf_mean $registers] - $mean - $offset}]
         lappend rows [format "g%s %+.0f" $number [expr {$miss + $offset}]]
-        if {abs($miss) <= $aim_window_ps} continue
-        set count [expr {int(round(abs($miss) / $trim_ps))}]
+
+        # ECO_TRIM_LIMIT_PS aims a group by its range where a register lies
+        # beyond that limit from the mean: the middle skid window spreads over
+        # 55 ps, and its mean sat within the aim while four registers lay at
+        # -48 ps.
+        set count 0
+        if {[info exists ::env(ECO_TRIM_LIMIT_PS)] && $::env(ECO_TRIM_LIMIT_PS) ne ""} {
+            set limit $::env(ECO_TRIM_LIMIT_PS)
+            set offsets {}
+            foreach pin $registers {
+                set arrival [cf_arrival $pin]
+                if {$arrival ne ""} {
+                    lappend offsets [expr {$arrival - $mean}]
+                }
+            }
+            set low  [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            if {$low < -$limit} {
+                set steps [expr {int(ceil((-$limit - $low) / $trim_ps))}]
+                if {$high + $steps * $trim_ps < $limit} {
+                    set miss  [expr {$low + $limit}]
+                    set count $steps
+                }
+            } elseif {$high > $limit} {
+                set steps [expr {int(ceil(($high - $limit) / $trim_ps))}]
+                if {$low - $steps * $trim_ps > -$limit} {
+                    set miss  [expr {$high - $limit}]
+                    set count $steps
+                }
+            }
+        }
+        if {$count == 0} {
+            if {abs($miss) <= $aim_window_ps} continue
+            set count [expr {int(round(abs($miss) / $trim_ps))}]
+        }
         if {$miss > 0} {
             set trims [cf_trims $root]
             set out [expr {min($count, [llength $trims])}]
