@@ -132,9 +132,19 @@ module mvs_doc_in (
     // port_load follows the beat decode and the dispatch handshakes, so it
     // settles too late for a clock gate, whose enable is timed against the
     // gate's early clock. The register holds through its data input instead.
+    // The word to load is chosen beside the pins, where the pins and the skid
+    // registers lie, and keep holds that choice as a net of its own: without
+    // it synthesis folded port_load into the muxes at the pins, and the load
+    // enable ran 330 um out to the west pins and its result back to the port
+    // register (the setup paths of top repair 2). Now port_load ends at the
+    // hold mux beside each port register.
+    (* keep *) logic [286:0] port_word;
+
+    assign port_word = skid_valid_q ? skid_q : doc_data[286:0];
+
     always_ff @(posedge clk) begin
         if (port_load) begin
-            port_q <= skid_valid_q ? skid_q : doc_data[286:0];
+            port_q <= port_word;
         end
     end
 
