@@ -146,7 +146,7 @@ a goal of at most 129,922 um2).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: benches, coverage and mutants, the four-state reset check at both levels, the derived kit and its checks, the lane through placement with its gates, views, target and chain checks, scan shift and SLVT share, the top's synthesis, `signoff run --early` on both levels, and each own check on a deliberately bad input, in parallel groups |
-| `make signoff` | both levels from a clean checkout to GDS with their routed repairs, both kit-update ECOs, `signoff run` on the four configurations, the own checks, banned-cell counts and the hand-off (`scripts/signoff.sh`); takes hours and has not yet been run end to end |
+| `make signoff` | both levels from a clean checkout to GDS with their routed repairs, both kit-update ECOs, `signoff run` on the four configurations, the own checks, banned-cell counts and the hand-off (`scripts/signoff.sh`); the lane's sign-off, ECO and checks run beside the top's build, and the top's sign-off beside its ECO; takes hours and has not yet been run end to end |
 | `make lane-gds`, `make top-gds` | each level to GDS with its routed repair (`make lane-repair`, `make top-repair`), with the lane's views for the top |
 | `make eco-lane`, `make eco-top` | the kit-update ECO of each level on its frozen database, into `build/eco/` |
 | `make handoff`, `make handoff-frozen` | GDS, netlist, SPEF and SDC of both levels and the lane's LEF and Liberty, from the ECO databases in `build/handoff/` (the frozen ones in `build/handoff_frozen/`) |
