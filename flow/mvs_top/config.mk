@@ -73,6 +73,7 @@ export CAP_MARGIN         = 20
 # A cloned clock gate joins the feed of its original wherever it is placed,
 # which left a 91 x 116 um clock net behind a small buffer (top run 14).
 export SKIP_GATE_CLONING  = 1
+export PRE_GLOBAL_PLACE_TCL  = $(MVS_TOP_FLOW)/skid_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MVS_TOP_FLOW)/global_place.tcl
 # 1 places the document port's bits at the spine (doc_port_spine.tcl): it
 # meets setup at placement but overflows global routing at placement (top

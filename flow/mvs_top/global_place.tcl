@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Skid enables placed, supply pins cleared, document port, then scan
+# global_place.tcl  Skid enables placed, skid registers released, supply pins cleared, document port, then scan
 # -----------------------------------------------------------------------------
 
 # The placer drew each skid enable copy toward its clock gate in a west
@@ -25,6 +25,17 @@ foreach window {north mid south} {
   $inst setLocation {*}[$driver getLocation]
   utl::info FLW 943 "[$inst getName] moved to [$driver getName]."
 }
+
+# The skid registers, held FIRM by skid_place.tcl through global placement,
+# are legalized with the rest.
+set released 0
+foreach inst [$block getInsts] {
+  if {[string match "u_doc_in/skid_*_q*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::info FLW 964 "$released skid registers released for legalization."
 
 # Supply pins off the signal layers
 # The pin placer gave VDD and VSS a pin each on M4 at the south-east corner,
