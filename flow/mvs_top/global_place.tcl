@@ -1,17 +1,19 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Skid enables placed, skid registers released, supply pins cleared, document port, then scan
+# global_place.tcl  Skid enables and selects placed, skid registers released, supply pins cleared, document port, then scan
 # -----------------------------------------------------------------------------
 
 # The placer drew each skid enable copy toward its clock gate in a west
 # margin, 135 um from the logic that computes its input, and the input path
 # from the document port then missed setup by 125.6 ps (top run 16). Each
 # copy is put on the driver of its data input, so that the long wire lies on
-# the side toward the gate, which has nearly a whole cycle.
+# the side toward the gate, which has nearly a whole cycle. The copies of
+# skid_valid_q that select each window's word are put on their driver for the
+# same reason: their loads sit in the windows beside the pins.
 set block [ord::get_db_block]
-foreach window {north mid south} {
-  set inst [$block findInst "u_doc_in/skid_enable_${window}_q\$_DFF_P_"]
+foreach {window kind} {north enable mid enable south enable north select mid select south select} {
+  set inst [$block findInst "u_doc_in/skid_${kind}_${window}_q\$_DFF_P_"]
   if {$inst eq "NULL"} {
-    utl::error FLW 941 "No skid enable register for the $window window."
+    utl::error FLW 941 "No skid $kind register for the $window window."
   }
   set driver NULL
   foreach iterm [[[$inst findITerm D] getNet] getITerms] {

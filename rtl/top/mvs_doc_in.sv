@@ -84,7 +84,6 @@ module mvs_doc_in (
     logic           port_valid_q;
     logic [286:0]   port_q;
     logic           skid_valid_q;
-    logic [286:0]   skid_q;
     logic [127:0]   skid_north_q;
     logic [30:0]    skid_mid_q;
     logic [127:0]   skid_south_q;
@@ -138,9 +137,32 @@ module mvs_doc_in (
     // enable ran 330 um out to the west pins and its result back to the port
     // register (the setup paths of top repair 2). Now port_load ends at the
     // hold mux beside each port register.
+    // Each window's word is chosen by its own copy of skid_valid_q, placed
+    // beside the logic that computes it, so that each copy drives one
+    // window's muxes: with one register for all three windows, its 287 loads
+    // spread over the whole west side and the placed select took 680 ps to
+    // reach the muxes (top run 23b at placement).
     (* keep *) logic [286:0] port_word;
+    logic           skid_select_north_q;
+    logic           skid_select_mid_q;
+    logic           skid_select_south_q;
 
-    assign port_word = skid_valid_q ? skid_q : doc_data[286:0];
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            skid_select_north_q <= 1'b0;
+            skid_select_mid_q   <= 1'b0;
+            skid_select_south_q <= 1'b0;
+        end else begin
+            skid_select_north_q <= skid_valid_next;
+            skid_select_mid_q   <= skid_valid_next;
+            skid_select_south_q <= skid_valid_next;
+        end
+    end
+
+    assign port_word = {skid_select_mid_q   ? skid_mid_q   : doc_data[286:256],
+                        skid_select_south_q ? skid_south_q : doc_data[255:128],
+                        skid_select_north_q ? skid_north_q : doc_data[127:0]};
 
     always_ff @(posedge clk) begin
         if (port_load) begin
@@ -211,9 +233,7 @@ module mvs_doc_in (
         skid_south_q <= doc_data[255:128];
     end
 
-    assign skid_q = {skid_mid_q, skid_south_q, skid_north_q};
-
-    // Window enables against the enable that they stand for
+    // Window enables and selects against the signals that they stand for
     // The check starts at the first reset, and it sits in a plain always
     // block because Icarus warns of an assertion inside always_ff.
     logic           enable_checked = 1'b0;
@@ -226,6 +246,9 @@ module mvs_doc_in (
             assert (skid_enable_north_q == (ready_q & port_valid_q));
             assert (skid_enable_mid_q == (ready_q & port_valid_q));
             assert (skid_enable_south_q == (ready_q & port_valid_q));
+            assert (skid_select_north_q == skid_valid_q);
+            assert (skid_select_mid_q == skid_valid_q);
+            assert (skid_select_south_q == skid_valid_q);
         end
     end
 
