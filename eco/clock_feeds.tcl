@@ -42,11 +42,12 @@ set stray_late_ps [expr {60.0 + $cf_out_of_reach}]
 set stray_far_um  80.0
 set stray_join_um 30.0
 # Aim of each group against the mean of the clk registers at SS: skid
-# registers, whose setup paths have over 130 ps of slack, a little early for
-# their input hold; the document port's port registers, whose load-enable
+# registers, which sit beside the document pins (skid_place.tcl) and whose
+# setup paths have over 400 ps of slack, early for their input hold, as the
+# tree stage aims them; the document port's port registers, whose load-enable
 # paths miss setup, late, within the port skew limit of 45.45 ps; the other
 # groups at the mean.
-set aim_skid_ps  -10.0
+set aim_skid_ps  -30.0
 set aim_port_ps   25.0
 set aim_window_ps 12.0
 

@@ -676,6 +676,12 @@ global_connect
 # picked again, aimed by the miss, while they miss it, and trimmed with delay
 # buffers if they still arrive early.
 set gate_depth_ps 75.0
+# The skid registers read the document pins a few micrometres away, with no
+# wire to delay their inputs, so their windows are aimed early: at the mean,
+# the tree stage's hold repair put 315 buffers at their inputs that the full
+# west corners could not legalize (DPL-0036, top run 23c). Their setup paths
+# have over 400 ps to spare.
+set skid_lead_ps 30.0
 set gate_sinks {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -691,7 +697,8 @@ foreach entry $::gate_clock_pins {
     if {[$pin getNet] ne "NULL"} continue
     set gate [$pin getInst]
     set name [string map {/ _} [$gate getName]]
-    set aim  [dict get $aims $port]
+    set lead [expr {[string match "u_doc_in/u_skid_gate_*" [$gate getName]] ? $skid_lead_ps : 0.0}]
+    set aim  [expr {[dict get $aims $port] - $lead}]
     if {![dict exists $gate_sinks [$gate getName]]} {
         utl::warn FLW 936 "[$gate getName] clocks no register; fed at the aim less [format %.0f $gate_depth_ps] ps."
         set pins [list $pin]
@@ -760,7 +767,7 @@ foreach entry $::gate_clock_pins {
         insert_ahead $block $pin $delay_master "gate_trim_${name}_$count"
         estimate_parasitics -placement
     }
-    lappend ::trim_groups [list $port $pins $pin 0.0 0.0 [$gate getName]]
+    lappend ::trim_groups [list $port $pins $pin 0.0 $lead [$gate getName]]
     utl::info FLW 937 "[$gate getName]: [llength $pins] registers from [[[$tap findITerm A] getNet] getName]\
         through $repeats repeaters, at [format %.0f $start] ps, now\
         [format %.0f [pin_arrivals_mean $pins]] ps, aim [format %.0f $aim] ps."
