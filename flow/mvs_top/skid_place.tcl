@@ -9,7 +9,7 @@
 # that length, and the port registers' clock arrivals spread past the port
 # skew limit and late registers missed hold at their inputs (R25). Each
 # window's registers are put on legal sites in a compact block beside its
-# pins, every other slot left free for the input buffers and muxes, and held
+# pins, with room between them for the input and hold buffers and muxes, and held
 # FIRM through global placement (global_place.tcl sets them PLACED again).
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -106,16 +106,24 @@ proc skid_registers {window} {
 set skid_width [skid_um [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]]
 set skid_pitch [expr {2 * $skid_width}]
 
-# window: rows from ylo to yhi, sites from xlo to xhi, rows nearest aim first
+# window: rows from ylo to yhi, sites from xlo to xhi at a pitch, rows
+# nearest aim first
+# The margins hold 13 and 14 rows west of the spine. At a pitch of two
+# registers the north and south blocks ended 30 um from the edge, and the
+# tree stage could not legalize the input and hold buffers of the corner
+# around them (DPL-0036 on 472 instances, top run 23c): they take a fifth of
+# the rows over 60 um. The middle window's column at the channel's mouth is
+# 5.8 um wide, and its inputs come 150 um through the channel.
+set margin_pitch 6.0
 set windows [list \
-  north [list [expr {$die_height - $edge_margin}] $die_height 2.0 60.0 [expr {$die_height - $edge_margin / 2}]] \
-  mid   [list [expr {$mid_height - 8.0}] [expr {$mid_height + 8.0}] $spine_west [expr {$spine_west + 8.0}] $mid_height] \
-  south [list 0.0 $edge_margin 2.0 60.0 [expr {$edge_margin / 2}]]]
+  north [list [expr {$die_height - $edge_margin}] $die_height 2.0 70.0 [expr {$die_height - $edge_margin / 2}] $margin_pitch] \
+  mid   [list [expr {$mid_height - 8.0}] [expr {$mid_height + 8.0}] $spine_west [expr {$spine_west + 8.0}] $mid_height $skid_pitch] \
+  south [list 0.0 $edge_margin 2.0 70.0 [expr {$edge_margin / 2}] $margin_pitch]]
 
 foreach {window area} $windows {
-  lassign $area ylo yhi xlo xhi aim
+  lassign $area ylo yhi xlo xhi aim pitch
   set registers [skid_registers $window]
-  set slots [skid_slots $ylo $yhi $xlo $xhi $skid_pitch $skid_width $aim]
+  set slots [skid_slots $ylo $yhi $xlo $xhi $pitch $skid_width $aim]
   if {[llength $registers] == 0} {
     utl::error FLW 961 "No skid registers of the $window window."
   }
