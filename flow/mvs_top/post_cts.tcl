@@ -853,7 +853,14 @@ report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -di
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
 repair_timing_helper
 
-detailed_placement
+# The stage's hold buffers crowd the west corners around the skid blocks, and
+# at the legalizer's default reach of 500 sites and 100 rows (27 um) 144 of
+# them found no site (DPL-0036, top run 23e). The reach is the placement
+# stage's 60 um (DETAIL_PLACEMENT_ARGS), and twice that once more if needed.
+if {[catch {detailed_placement -max_displacement {60 60}} message]} {
+    utl::warn FLW 965 "Legalization within 60 um failed ($message); trying 120 um."
+    detailed_placement -max_displacement {120 120}
+}
 check_placement -verbose
 
 # Supplies of tree and repair buffers
