@@ -35,7 +35,12 @@ utl::info FLW 920 "Took [llength $::macro_clock_pins] macro clock pins off the t
 # of their own once the tree is built (post_cts.tcl).
 # A clock gate that mostly clocks port registers goes with all its registers,
 # so that the gate itself can be placed and fed for them.
-set registers [port_registers [ord::get_db_block]]
+# The document port's registers load through the input buffer, the word's
+# mux beside the pins and the hold mux's two gates beside the register: at
+# a depth of 4 gates only 11 of the 287 were found, and the other 276 stayed
+# on the tree builder's clusters along the west margins, up to 85.8 ps after
+# the mean at SS (tree stage of top run 23f). A depth of 6 finds all 287.
+set registers [port_registers [ord::get_db_block] 6]
 set counts {}
 foreach inst $registers {
     set net [[$inst findITerm CLK] getNet]
