@@ -158,7 +158,10 @@ fi
 # (DRT-1231), on nets that the repair did not touch, in the router's third
 # pass. Each retry takes the wires of those pins' nets off as well, and of
 # every net on an instance that comes back, and starts again from the repaired
-# database. A restart at the route keeps the pins found before.
+# database. A restart at the route keeps the pins found before. The last
+# retry takes every signal wire off and routes the whole level again on its
+# guides: lane run 14's first repair round met DRT-1231 at a new scan pin on
+# each of its first five retries.
 cleared=$reports/eco_cleared.tsv
 if [ $from = start ] || [ ! -f "$cleared" ]; then
     printf 'kind\tname\n' >"$cleared"
@@ -172,7 +175,11 @@ first=$attempt
 while :; do
     log=route_$attempt
     status=0
-    ( export ECO_DATABASE="$reports/eco_repaired.odb" ECO_CLEARED="$cleared"
+    clear_all=0
+    if [ $attempt -gt $first ] && [ $((attempt - first)) -ge "$retries" ]; then
+        clear_all=1
+    fi
+    ( export ECO_DATABASE="$reports/eco_repaired.odb" ECO_CLEARED="$cleared" ECO_CLEAR_ALL=$clear_all
       orfs RUN_SCRIPT="$PWD/eco/route.tcl" RUN_LOG_NAME_STEM="$log" run >/dev/null ) || status=$?
     grep '^eco: ' "$logs/$log.log" || true
     if [ $status -eq 0 ]; then
@@ -185,8 +192,8 @@ while :; do
         echo "eco: FAIL, route.tcl stopped"
         exit 1
     fi
-    if [ $((attempt - first)) -ge $retries ]; then
-        echo "eco: FAIL, DRT-1231 after $retries retries at ${pins//$'\n'/ }"
+    if [ $((attempt - first)) -ge "$retries" ]; then
+        echo "eco: FAIL, DRT-1231 after $retries retries, the last with every wire taken off, at ${pins//$'\n'/ }"
         exit 1
     fi
     while read -r pin; do

@@ -52,6 +52,17 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# The last retry of eco/eco.sh routes every signal net again on its guides.
+if {[info exists ::env(ECO_CLEAR_ALL)] && $::env(ECO_CLEAR_ALL)} {
+    set cleared_all 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared_all
+    }
+    puts "eco: wires of all $cleared_all routed signal nets taken off for the last retry"
+}
+
 # Only nets without wires are routed in the router's first passes. Every
 # other net keeps its wires as long as no violation lies near it.
 set routed 0
