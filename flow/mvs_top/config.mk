@@ -73,6 +73,11 @@ export CAP_MARGIN         = 20
 # A cloned clock gate joins the feed of its original wherever it is placed,
 # which left a 91 x 116 um clock net behind a small buffer (top run 14).
 export SKIP_GATE_CLONING  = 1
+# 1 places each document window's skid registers in a compact block beside
+# its pins (skid_place.tcl): each window's clock then lay within 1.1 ps at the
+# tree stage, but global routing overflowed in the 13 and 14 rows of the west
+# corners and stopped after its repair (GRT-0232, top run 23g), so it is off.
+export SKID_BLOCKS ?= 0
 export PRE_GLOBAL_PLACE_TCL  = $(MVS_TOP_FLOW)/skid_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(MVS_TOP_FLOW)/global_place.tcl
 # 1 places the document port's bits at the spine (doc_port_spine.tcl): it

@@ -12,6 +12,12 @@
 # pins, with room between them for the input and hold buffers and muxes, and held
 # FIRM through global placement (global_place.tcl sets them PLACED again).
 
+# Only when SKID_BLOCKS is 1 (see the configuration).
+if {![info exists ::env(SKID_BLOCKS)] || !$::env(SKID_BLOCKS)} {
+  utl::info FLW 966 "Skid registers left to the placer (SKID_BLOCKS is 0)."
+  return
+}
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
