@@ -275,9 +275,15 @@ is given (``runs/closure.rst``).
      - high
      - Port registers are taken off the tree and given balanced subtrees of
        their own, fed at the mean of the other registers, with at most one
-       gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``).
+       gate level (``flow/common/pre_cts.tcl``, ``post_cts.tcl``). At the
+       top, each document window's skid registers are placed in a compact
+       block beside its pins before global placement
+       (``flow/mvs_top/skid_place.tcl``), the windows are aimed 30 ps before
+       the mean for their input hold, and the tree hooks follow inputs 6
+       gates deep to find the port registers behind the document port's
+       hold mux.
      - clocks (port skew) and slack at both levels
-     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 68.8 ps at SS on 6 of 665 port registers and 41.9 ps at FF (top repair 2, the two rounds of ``make top-repair``, which also hang late leaves of a port group earlier and aim the groups on extracted parasitics, ``runs/closure.rst`` Section 16; top repair 1: 231.7 ps on 19; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): three south skid registers in the spine on their own feed (+65 ps) and four middle skid registers at -48 ps; the top's ECO 64.2 ps
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 68.8 ps at SS on 6 of 665 port registers and 41.9 ps at FF (top repair 2, the two rounds of ``make top-repair``, which also hang late leaves of a port group earlier and aim the groups on extracted parasitics, ``runs/closure.rst`` Section 16; top repair 1: 231.7 ps on 19; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): three south skid registers in the spine on their own feed (+65 ps) and four middle skid registers at -48 ps; the top's ECO 64.2 ps. Top run 23g (compact skid blocks, not yet signed off): -29.9 to +19.2 ps at SS and -16.6 to +15.4 ps at FF at its tree stage, read with placement parasitics by an analysis session (``runs/closure.rst`` Section 17)
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -285,9 +291,13 @@ is given (``runs/closure.rst``).
      - The port register holds through its data input and has no gate: its
        load condition follows the dispatch handshakes of the same cycle, so
        no register can hold it a cycle ahead. The skid register keeps three
-       gates (R39).
+       gates (R39). The word to load (skid register or pin) is chosen beside
+       the pins as a kept net of its own, so that the load enable ends at
+       the hold mux beside each port register, and each window's choice
+       reads its own copy of ``skid_valid_q`` (commits a972c0a and 9134ece;
+       assertions hold each copy equal, and fire on a wrong copy).
      - setup at SS at the top
-     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). With the word chosen beside the pins the port registers' worst slack at placement is +9.7 ps (top run 23) and +28.1 ps with the compact skid blocks (top run 23c), against -23.6 ps on top run 17's placement, ideal clocks; no routed sign-off of it yet (``runs/closure.rst`` Section 17)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -401,4 +411,4 @@ is given (``runs/closure.rst``).
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). The three windows' skid registers now sit in compact blocks beside their pins, each gate beside its block (top run 23g, not yet signed off, ``runs/closure.rst`` Section 17)

@@ -64,6 +64,13 @@ top ECO       sign-off (10)   -157.2      -13,990   -46.2      0          0     
 lane run 13   repair 6 (11)   +14.0       0         +6.2       -          0       not read   closure.rst
 top repair 2  sign-off (12)   -141.8      -9,951    -23.3      0          0       6,183 um2  closure.rst
 top ECO 2     sign-off (13)   -172.4      -13,270   -18.4      0          0       6,199 um2  eco.rst
+top run 23    placement       0 (+5.4)    0         not read   -          -       not read   closure.rst
+top run 23b   placement       -176.7      -17,199   not read   -          -       not read   closure.rst
+top run 23c   placement       0           0         not read   -          -       not read   closure.rst
+top run 23c   tree (14)       -           -         -          -          -       -          closure.rst
+top run 23e   placement       -24.4       -59       not read   -          -       not read   closure.rst
+top run 23g   clock tree      -60.3       -231      not read   -          -       not read   closure.rst
+top run 23g   global route    not read    not read  not read   76 (15)    -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -110,6 +117,16 @@ Section 16).
 updated kit's Liberty and extraction rules. SIGNOFF FAIL on two pending rows
 with nothing left under them, then OPEN once they were removed
 (``runs/eco.rst`` Section 15).
+
+(14) Top runs 23c, 23d and 23e stopped in the tree stage, where detailed
+placement found no site within 27 um for 472, 463 and 144 instances in the
+west corners (DPL-0036). 23d took 23c's placement with the skid windows
+aimed early, 23e a new global placement with the blocks spread over 55 um
+(``runs/closure.rst`` Section 17). Top run 23f, 23e's placement with a 60 um
+reach in the tree stage, was stopped in global routing for 23g.
+
+(15) Overflowed edges after the 30 extra iterations, all in the west
+corners; the route after the stage's repair stopped with GRT-0232.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

@@ -94,13 +94,29 @@ rows with nothing left under them, which were removed; setup (-172.4 ps at
 SS), hold (-18.4 ps at FF, document port inputs only) and port skew (64.2
 ps) stay open.
 
+Since top repair 2 the top's RTL and flow changed at the document port
+(`runs/closure.rst` Section 17): the word to load is chosen beside the pins
+as a net of its own, so that the load enable ends at the port registers,
+each window reads its own copy of `skid_valid_q`, the skid windows are aimed
+30 ps early, the tree stage legalizes within 60 um, and the tree hooks follow
+inputs 6 gates deep to the port registers. With the word chosen beside the
+pins the port registers' worst setup slack at placement is +9.7 ps (top run
+23, ideal clocks) against -23.6 ps on the placement that top repair 2
+carries. Skid registers in compact blocks beside the pins put every port
+register within -29.9 to +19.2 ps of the mean at the tree stage (top run
+23g), but global routing overflowed in the west corners, so the blocks are
+off. Top repair 2 was built before these changes, and the committed top flow
+has not yet been run to GDS; the top in sign-off stays top repair 2.
+
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
 * Top setup, -141.8 ps at SS (-172.4 ps after the kit update): the document
   port's load enable runs 330 um out to the input muxes that the placer puts
   beside the west pins, and back. Moving each port bit to the spine met
   setup at placement but overflowed global routing at the north-west lane's
-  corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`).
+  corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`). The RTL now chooses the
+  word beside the pins without the enable (top run 23, above); no routed top
+  carries that yet.
 * Top hold, -23.3 ps at FF on 22 endpoints (-18.4 ps on 16 after the ECO):
   document port inputs, whose hold buffers the full west windows cannot
   hold, and one scan path left at the repair round's bound. Buffers placed
@@ -122,7 +138,12 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
 The RTL was frozen at commit d600e09. After freeze an RTL change needs a
 reason from a report, a review or a failing test; commit 35810bf changed the
-top for findings R23, R26, R36 and R39 (`doc/design_review.rst`).
+top for findings R23, R26, R36 and R39 (`doc/design_review.rst`). Commits
+a972c0a and 9134ece changed the document port for R26 and R25, with the
+same function: the word to load is chosen beside the pins as a net of its
+own, so that the load enable ends at the port registers, and each window's
+choice reads its own copy of `skid_valid_q` (`runs/closure.rst` Section
+17).
 The outline that the 54% lane utilization gives is stated in `doc/plan.rst`,
 Section 6.6, and is a goal on `die_area_um2` in both levels' locked limits:
 lane 146.88 x 127.17 um (18,679 um2), die 466.722 x 278.37 um (129,921.4 um2,
