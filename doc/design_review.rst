@@ -378,7 +378,7 @@ is given (``runs/closure.rst``).
        the top's M6 straps stopped 2 um short of the west edge inside the
        windows (``flow/mvs_top/pdn_west.tcl``).
      - routing at the top, floorplan check of pin sides
-     - open: 6 end-of-line rules remain between M6 pins and the straps' ends in the north window (top run 16, was 5 rules and a short); the pins need to keep off the straps' tracks
+     - passed for routing: the router ends with 0 violations and sign-off's routing and DRC checks pass with the west pins on M4 and M6 (top repair 2's whole run, and its kit-update ECO); was 6 end-of-line rules between M6 pins and the straps' ends in the north window (top run 16)
    * - R36
      - An unregistered route of up to 290 um from the south pins to a lane's
        scan pin misses the 45% func-mode port budget (-204 ps, top run 10).
