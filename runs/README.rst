@@ -71,6 +71,7 @@ top run 23c   tree (14)       -           -         -          -          -     
 top run 23e   placement       -24.4       -59       not read   -          -       not read   closure.rst
 top run 23g   clock tree      -60.3       -231      not read   -          -       not read   closure.rst
 top run 23g   global route    not read    not read  not read   76 (15)    -       not read   closure.rst
+top run 23h   clock tree      -49.3       -180      not read   -          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
