@@ -39,7 +39,7 @@ are in `runs/`.
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
-| Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, overflowed and were stopped) | top runs 10 to 19b and 22 |
+| Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, and 23g, with the skid blocks beside the pins, overflowed and were stopped) | top runs 10 to 19b, 22 and 23h |
 | Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths; top repair 1: -127.4 ps on 175); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints) | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220) |
 | Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3) (top repair 1: -49.3 ps on 193); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out) | as above |
 | Port-register skew | at most 45.45 ps | lane 40.2 ps; top 68.8 ps on 6 of 665 at SS, 41.9 ps at FF (three south skid registers in the spine at +65 ps, four middle skid registers at -48 ps; top repair 1: 231.7 ps on 19); ECO 64.2 ps | signoff clocks, as above |
