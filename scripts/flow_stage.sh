@@ -17,7 +17,14 @@ stamp=$work/stamps/inputs.sha256
 mkdir -p "$work/stamps"
 
 # inputs
-inputs=$(git ls-files rtl flow/common "flow/$level" constraints tb/sram | sort)
+# Each level reads the common RTL and its own: a change to the top's RTL
+# rebuilt the lane from synthesis while rtl/ as a whole was hashed.
+case $level in
+    mvs_lane) sources="rtl/common rtl/lane" ;;
+    mvs_top)  sources="rtl/common rtl/top" ;;
+    *)        sources="rtl" ;;
+esac
+inputs=$(git ls-files $sources flow/common "flow/$level" constraints tb/sram | sort)
 if [ "$level" = mvs_top ]; then
     inputs="$inputs $(ls build/mvs_top/lane/* 2>/dev/null || true)"
 fi
