@@ -72,6 +72,7 @@ top run 23e   placement       -24.4       -59       not read   -          -     
 top run 23g   clock tree      -60.3       -231      not read   -          -       not read   closure.rst
 top run 23g   global route    not read    not read  not read   76 (15)    -       not read   closure.rst
 top run 23h   clock tree      -49.3       -180      not read   -          -       not read   closure.rst
+lane run 14   repair 1 (16)   -301.7      -2,834    -7.0       -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -128,6 +129,11 @@ reach in the tree stage, was stopped in global routing for 23g.
 
 (15) Overflowed edges after the 30 extra iterations, all in the west
 corners; the route after the stage's repair stopped with GRT-0232.
+
+(16) The committed lane flow from a clean start, after the first of the five
+routed repair rounds of ``make lane-repair``, by the round's own timing;
+lane run 13 read -457.3 ps after its first round and +14.8 ps after its
+second.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
