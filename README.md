@@ -128,10 +128,14 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   group's mean, not its range.
 * Two slew pins on the frozen top (337.1 ps at SS), none after the ECO.
 * Lane run 13 (the committed lane flow from a clean start) does not reach
-  SIGNOFF PASS, as above.
-* `make signoff` has not been run end to end. The hand-off views were built
-  from the databases of this state (`make handoff`, `make handoff-frozen`),
-  not from a clean run.
+  SIGNOFF PASS, as above. Lane run 14, the same from a clean start with the
+  current repair, reached GDS in 61 minutes, and its first repair round took
+  254 minutes after six DRT-1231 retries (`runs/closure.rst` Section 18);
+  its later rounds had not finished when this was recorded.
+* `make signoff` has not been run end to end, and at that pace it does not
+  fit the five hours asked. The hand-off views were built from the databases
+  of this state (`make handoff`, `make handoff-frozen`), not from a clean
+  run.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
