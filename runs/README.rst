@@ -72,6 +72,7 @@ top run 23e   placement       -24.4       -59       not read   -          -     
 top run 23g   clock tree      -60.3       -231      not read   -          -       not read   closure.rst
 top run 23g   global route    not read    not read  not read   76 (15)    -       not read   closure.rst
 top run 23h   clock tree      -49.3       -180      not read   -          -       not read   closure.rst
+top run 23h   route (17)      -65.5       -1,808    -67.9      0          0       not read   closure.rst
 lane run 14   repair 1 (16)   -301.7      -2,834    -7.0       -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
@@ -134,6 +135,10 @@ corners; the route after the stage's repair stopped with GRT-0232.
 routed repair rounds of ``make lane-repair``, by the round's own timing;
 lane run 13 read -457.3 ps after its first round and +14.8 ps after its
 second.
+
+(17) The flow's final report on the extracted SPEF (its own session, not
+sign-off); hold is its worst path, at the slow corner, on a document input
+that the repair round leaves out.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

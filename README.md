@@ -105,8 +105,12 @@ pins the port registers' worst setup slack at placement is +9.7 ps (top run
 carries. Skid registers in compact blocks beside the pins put every port
 register within -29.9 to +19.2 ps of the mean at the tree stage (top run
 23g), but global routing overflowed in the west corners, so the blocks are
-off. Top repair 2 was built before these changes, and the committed top flow
-has not yet been run to GDS; the top in sign-off stays top repair 2.
+off. Top repair 2 was built before these changes. The committed top flow
+from synthesis (top run 23h) put every port register within -21.6 to +29.9
+ps of the mean at its tree stage, routed with 0 violations, and read setup
+-65.5 ps at SS in the flow's own final report, on document inputs into the
+ready logic; its repair rounds and a `signoff run` had not finished when
+this was recorded, so the top in sign-off stays top repair 2.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
