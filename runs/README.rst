@@ -161,4 +161,6 @@ The pictures ``mvs_lane_placed.png`` (lane run 2) and ``mvs_top_placed.png``
 and ``mvs_top_routed.png`` (top repair 2, with the lanes' layout merged) the
 routed ones, and ``mvs_top_eco_small.png`` the top after its kit-update
 ECO on top repair 2, drawn from their GDS by ``scripts/layout_picture.py`` (``make
-pictures``).
+pictures``). ``mvs_top_run23h_small.png`` is top run 23h as the flow routed
+it, before its repair rounds, drawn by the same script from the flow's
+``6_final.gds`` (not part of ``make pictures``).
