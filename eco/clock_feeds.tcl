@@ -842,6 +842,90 @@ foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
     step [format "clock feeds: round %d, groups against the mean at SS (%s parasitics): %s" $round \
         [expr {$::cf_trims_only ? "extracted" : "placement"}] [join $rows ", "]]
 }
+# =============================================================================
+# 6. Registers clocked late
+# =============================================================================
+
+# The tree stage clocks the registers of CLOCK_LATE_REGISTERS (the top's flow
+# configuration) CLOCK_LATE_PS past the mean, against placement parasitics.
+# Routed, they moved: in top run 23h the tree stage left
+# u_doc_in/skid_enable_north_q at +32 ps, and the flow's final report put it
+# 50 ps before the mean at SS, where the document inputs' ready logic missed
+# setup by 65.5 ps. In a trims-only round, on extracted parasitics, each is
+# aimed again: trim buffers go in ahead of its clock pin, or the tree stage's
+# late buffers come out.
+set cf_late_in  0
+set cf_late_out 0
+if {$::cf_trims_only} {
+    set config [file join [file dirname [info script]] .. flow mvs_top config.mk]
+    set stream [open $config]
+    set config_text [read $stream]
+    close $stream
+    if {![regexp -line {^export CLOCK_LATE_REGISTERS\s*=\s*(.*\S)\s*$} $config_text -> late_patterns] ||
+        ![regexp -line {^export CLOCK_LATE_PS\s*=\s*(\S+)\s*$} $config_text -> late_ps]} {
+        fail "clock_feeds: CLOCK_LATE_REGISTERS or CLOCK_LATE_PS not found in $config"
+    }
+    set mean [cf_mean $clk_registers]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set late_match 0
+        foreach pattern $late_patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set late_match 1
+            }
+        }
+        if {!$late_match} continue
+        set pin [$inst findITerm CLK]
+        set arrival [cf_arrival $pin]
+        if {$arrival eq ""} {
+            fail "clock_feeds: no clock arrival at [$inst getName]/CLK"
+        }
+        set miss [expr {$arrival - $mean - $late_ps}]
+        set change 0
+        if {$miss < -$aim_window_ps} {
+            # Trims in, between the clock pin and its net
+            set count [expr {min(6, int(round(-$miss / $trim_ps)))}]
+            lassign [cf_xy $pin] x y
+            for {set k 0} {$k < $count} {incr k} {
+                set net  [$pin getNet]
+                set name "clkbuf_eco_late_[$inst getId]_$k"
+                set trim [cf_inst_create $block $::trim_master $name]
+                $trim setLocation $x $y
+                $trim setPlacementStatus PLACED
+                set out [cf_net_create $block "clknet_$name"]
+                $out setSigType CLOCK
+                $pin disconnect
+                $pin connect $out
+                [$trim findITerm A] connect $net
+                [$trim findITerm Y] connect $out
+                cf_touch $net
+                cf_touch $out
+                incr cf_late_in
+                incr change
+            }
+        } elseif {$miss > $aim_window_ps} {
+            # The tree stage's late buffers out, nearest the pin first
+            set count [expr {int(round($miss / $trim_ps))}]
+            for {set k 0} {$k < $count} {incr k} {
+                set driver [cf_driver [$pin getNet]]
+                if {$driver eq "NULL"} break
+                set buffer [$driver getInst]
+                if {![string match clkbuf_late_* [$buffer getName]] ||
+                    [llength [cf_loads [$pin getNet]]] != 1} break
+                cf_remove_buffer $buffer
+                incr cf_late_out
+                incr change -1
+            }
+        }
+        lappend rows [format "%s %+.0f (%+d)" [$inst getName] [expr {$arrival - $mean}] $change]
+    }
+    if {![llength $rows]} {
+        fail "clock_feeds: no register matches CLOCK_LATE_REGISTERS ($late_patterns)"
+    }
+    step [format "clock feeds: late registers against the mean at SS (extracted), aim %+.0f ps, buffers in (+) or out (-): %s" \
+        $late_ps [join $rows ", "]]
+}
+
 foreach retap $cf_retaps {
     step "clock feeds: tap of $retap"
 }
@@ -857,5 +941,5 @@ dict for {number root} [cf_groups $block] {
 }
 step [format "clock feeds: after, groups against the mean at SS (placement parasitics): %s" [join $rows ", "]]
 }
-step [format "clock feeds: %d repeaters moved, %d leaves hung earlier, %d far sink buffers, %d cells added, %d nodes removed, %d trims out, %d trims in, %d clock nets to route again" \
-    $cf_moved $cf_rehung $cf_far $::cf_added $cf_removed $cf_trims_out $cf_trims_in [dict size $::clock_feed_nets]]
+step [format "clock feeds: %d repeaters moved, %d leaves hung earlier, %d far sink buffers, %d cells added, %d nodes removed, %d trims out, %d trims in, %d late buffers in, %d late buffers out, %d clock nets to route again" \
+    $cf_moved $cf_rehung $cf_far $::cf_added $cf_removed $cf_trims_out $cf_trims_in $cf_late_in $cf_late_out [dict size $::clock_feed_nets]]

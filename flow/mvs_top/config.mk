@@ -106,7 +106,9 @@ export POST_CTS_TCL           = $(MVS_TOP_FLOW)/post_cts.tcl
 export PORT_SUBTREE_CLOCKS    = clk
 # Input paths to the skid enables and the ready register miss by up to 90 ps
 # before repair, and these registers' own paths have 130 to 580 ps to spare.
-export CLOCK_LATE_REGISTERS   = u_doc_in/skid_enable_* u_doc_in/ready_q*
+# hold_q ends the same input paths (-55.7 ps in top run 23h before repair),
+# and its only load is the ready logic, which these registers also end.
+export CLOCK_LATE_REGISTERS   = u_doc_in/skid_enable_* u_doc_in/ready_q* u_doc_in/hold_q*
 export CLOCK_LATE_PS          = 35
 
 # Routing

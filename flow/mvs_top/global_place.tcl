@@ -1,6 +1,95 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Skid enables and selects placed, skid registers released, supply pins cleared, document port, then scan
+# global_place.tcl  Ready logic and skid enables and selects placed, skid registers released, supply pins cleared, document port, then scan
 # -----------------------------------------------------------------------------
+
+# Ready logic at the mouth of the document port's channel
+# The document port's pins enter the west side in the 12 um channel between
+# the west lanes, and the logic that turns doc_valid and the beat's kind and
+# last bits into the next ready lay at the spine end of the middle window,
+# 60 um east of the channel's mouth. The pins' buffers ran there and back,
+# and those input paths missed setup by 73.8 ps at SS, while the same
+# registers' paths from other registers had 195 ps or more to spare (top run
+# 23h before repair, extracted). The cells between those pins and the
+# registers that the ready logic feeds are put at the mouth, with the
+# registers, and are legalized with the rest.
+proc ready_is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+proc ready_cone {nets direction depth} {
+  set cells {}
+  set frontier $nets
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [ready_is_register $inst]} continue
+        if {$direction eq "forward" && ![$iterm isInputSignal]} continue
+        if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
+        if {[dict exists $cells [$inst getName]]} continue
+        dict set cells [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {$direction eq "forward" && [$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+          if {$direction eq "backward" && [$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cells
+}
+set block [ord::get_db_block]
+set ready_registers {}
+foreach pattern {u_doc_in/skid_enable_* u_doc_in/skid_select_* u_doc_in/ready_q* u_doc_in/hold_q*} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [ready_is_register $inst]} {
+      lappend ready_registers $inst
+    }
+  }
+}
+set port_nets {}
+foreach port {doc_valid doc_data[268] doc_data[269] doc_data[270]} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 967 "No net on the document port pin $port."
+  }
+  lappend port_nets [$bterm getNet]
+}
+set data_nets {}
+foreach inst $ready_registers {
+  lappend data_nets [[$inst findITerm D] getNet]
+}
+set forward  [ready_cone $port_nets forward 12]
+set backward [ready_cone $data_nets backward 12]
+set mouth_x 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match u_lane* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] == 0} {
+    set mouth_x [expr {max($mouth_x, [$box xMax])}]
+  }
+}
+set pin_box [[lindex [[$block findBTerm doc_valid] getBPins] 0] getBBox]
+set mouth_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set mouth_x [expr {$mouth_x + [ord::microns_to_dbu 6.0]}]
+set moved 0
+dict for {name inst} $forward {
+  if {![dict exists $backward $name]} continue
+  $inst setLocation $mouth_x $mouth_y
+  incr moved
+}
+foreach inst $ready_registers {
+  $inst setLocation $mouth_x $mouth_y
+}
+if {$moved == 0 || [llength $ready_registers] != 8} {
+  utl::error FLW 968 "Ready logic: $moved cells and [llength $ready_registers] registers found, 8 registers expected."
+}
+utl::info FLW 969 "Ready logic: $moved cells and [llength $ready_registers] registers moved to the channel mouth at\
+  ([format %.1f [ord::dbu_to_microns $mouth_x]], [format %.1f [ord::dbu_to_microns $mouth_y]]) um."
 
 # The placer drew each skid enable copy toward its clock gate in a west
 # margin, 135 um from the logic that computes its input, and the input path
@@ -9,7 +98,6 @@
 # the side toward the gate, which has nearly a whole cycle. The copies of
 # skid_valid_q that select each window's word are put on their driver for the
 # same reason: their loads sit in the windows beside the pins.
-set block [ord::get_db_block]
 foreach {window kind} {north enable mid enable south enable north select mid select south select} {
   set inst [$block findInst "u_doc_in/skid_${kind}_${window}_q\$_DFF_P_"]
   if {$inst eq "NULL"} {
