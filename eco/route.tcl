@@ -39,6 +39,20 @@ while {[gets $stream line] >= 0} {
             exit 1
         }
         clear_wire [$iterm getNet] "pin $name"
+        # At a macro, the access points of a pin lie between its neighbours'
+        # wires: top run 23h's first repair round met DRT-1231 at an SRAM
+        # read pin. The nets of the macro's pins within 1 um go too.
+        if {[[$instance getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            set reach [ord::microns_to_dbu 1.0]
+            foreach other [$instance getITerms] {
+                if {$other eq $iterm || [$other getNet] eq "NULL"} continue
+                lassign [$other getAvgXY] other_found other_x other_y
+                if {$found && $other_found && abs($other_x - $x) <= $reach && abs($other_y - $y) <= $reach} {
+                    clear_wire [$other getNet] "beside pin $name"
+                }
+            }
+        }
     } else {
         set instance [$block findInst $name]
         if {$instance eq "NULL"} {
