@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_place.tcl  Ready logic and skid enables and selects placed, skid registers released, supply pins cleared, document port, then scan
+# global_place.tcl  Ready logic, skid enables and selects placed, document input buffers out, skid registers released, supply pins cleared, document port, then scan
 # -----------------------------------------------------------------------------
 
 # Ready logic at the mouth of the document port's channel
@@ -115,6 +115,43 @@ foreach {window kind} {north enable mid enable south enable north select mid sel
   $inst setLocation {*}[$driver getLocation]
   utl::info FLW 943 "[$inst getName] moved to [$driver getName]."
 }
+
+# Buffers of the document inputs placed again
+# Timing-driven global placement buffers the document pins' nets for the
+# places that their loads have then, and the moves above and the
+# legalization change those places. In top run 23h the chain of
+# doc_data[276] ran from the channel's mouth to a buffer at x = 311 um and
+# back to its skid register and mux at x = 233 um, and the path missed setup
+# by 61.2 ps at SS after the first repair round (extracted); top run 24 kept
+# that buffer. Every buffer on a document input net but the port buffers
+# (input*) is taken out here, and the placement stage's design repair
+# buffers the nets again on the final places.
+proc doc_input_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match input* [$inst getName]]} continue
+    lappend found [$inst getName]
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend found {*}[doc_input_buffers [$other getNet]]
+      }
+    }
+  }
+  return $found
+}
+set doc_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match doc_data* [$bterm getName]] && [$bterm getName] ne "doc_valid"} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  lappend doc_buffers {*}[doc_input_buffers [$bterm getNet]]
+}
+set doc_buffers [lsort -unique $doc_buffers]
+if {[llength $doc_buffers]} {
+  remove_buffers {*}$doc_buffers
+}
+utl::info FLW 970 "[llength $doc_buffers] buffers taken off the document inputs for the design repair to place again."
 
 # The skid registers, held FIRM by skid_place.tcl through global placement,
 # are legalized with the rest.

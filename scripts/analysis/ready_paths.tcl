@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
 # ready_paths.tcl  Paths into the document port's ready logic on a routed top
 # -----------------------------------------------------------------------------
-# Usage: DB=... SPEF=... LANE_VIEWS=... openroad -exit scripts/analysis/ready_paths.tcl
+# Usage: DB=... [SPEF=...] [ENDS=patterns] LANE_VIEWS=... openroad -exit scripts/analysis/ready_paths.tcl
 # Run from the checkout. An analysis session, not part of the flow: SS only,
-# the routed database's extracted parasitics, propagated clocks. For each
+# propagated clocks, the routed database's extracted parasitics from SPEF or,
+# without it, placement parasitics (a database after the tree stage). For each
 # register that the ready logic feeds, the worst path from an input port and
 # the worst from a register, with the place of every cell on them.
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -14,10 +15,16 @@ foreach s {fakeram7_256x256 fakeram_256x128 fakeram7_256x34} { read_liberty $lib
 read_liberty $::env(LANE_VIEWS)/mvs_lane_slow.lib
 read_db $::env(DB)
 source $kit/setRC.tcl
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/mvs_top.sdc
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  read_sdc constraints/mvs_top.sdc
+  read_spef $::env(SPEF)
+} else {
+  source flow/common/clock_wire.tcl
+  read_sdc constraints/mvs_top.sdc
+  estimate_parasitics -placement
+}
 
 proc loc {name} {
   set i [[ord::get_db_block] findInst $name]
@@ -42,7 +49,11 @@ proc show {label paths} {
   }
 }
 set ends {}
-foreach pattern {u_doc_in/skid_enable_* u_doc_in/ready_q* u_doc_in/hold_q* u_doc_in/skid_select_*} {
+set patterns {u_doc_in/skid_enable_* u_doc_in/ready_q* u_doc_in/hold_q* u_doc_in/skid_select_*}
+if {[info exists ::env(ENDS)]} {
+  set patterns $::env(ENDS)
+}
+foreach pattern $patterns {
   foreach inst [get_cells $pattern] { lappend ends [get_pins [get_full_name $inst]/D] }
 }
 foreach end $ends {
