@@ -74,6 +74,11 @@ top run 23g   global route    not read    not read  not read   76 (15)    -     
 top run 23h   clock tree      -49.3       -180      not read   -          -       not read   closure.rst
 top run 23h   route (17)      -65.5       -1,808    -67.9      0          0       not read   closure.rst
 lane run 14   repair 1 (16)   -301.7      -2,834    -7.0       -          0       not read   closure.rst
+top run 23h   repair 1 (18)   -74.1       -1,337    -34.4      -          0       not read   closure.rst
+top run 23h   repair 2 (18)   -96.8       -3,845    -32.6      -          0       not read   closure.rst
+top run 23h   sign-off (19)   -96.8       -3,835    -32.6      0          0       6,083 um2  closure.rst
+top run 24    clock tree      0 (+0.8)    0         not read   -          -       not read   closure.rst
+top run 24    GRT (20)        -106.4      -117      not read   0          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -139,6 +144,16 @@ second.
 (17) The flow's final report on the extracted SPEF (its own session, not
 sign-off); hold is its worst path, at the slow corner, on a document input
 that the repair round leaves out.
+
+(18) The rounds of ``make top-repair`` (at 37e8225), by each round's own
+timing on its extracted parasitics (``runs/closure.rst`` Section 19).
+
+(19) Run from a worktree of its own: ``lock`` had no locked files to compare
+there and ``levels`` found no lane run of its own beside it, so the verdict
+was SIGNOFF FAIL; slack, clocks and electrical were open on the pending rows.
+
+(20) The global-route stage's repair, by its own count with the flow's 40 ps
+setup margin; the worst endpoint is ``port_q[267]``.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
