@@ -297,7 +297,7 @@ is given (``runs/closure.rst``).
        reads its own copy of ``skid_valid_q`` (commits a972c0a and 9134ece;
        assertions hold each copy equal, and fire on a wrong copy).
      - setup at SS at the top
-     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). With the word chosen beside the pins the port registers' worst slack at placement is +9.7 ps (top run 23) and +28.1 ps with the compact skid blocks (top run 23c), against -23.6 ps on top run 17's placement, ideal clocks; no routed sign-off of it yet (``runs/closure.rst`` Section 17)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). With the word chosen beside the pins the port registers' worst slack at placement is +9.7 ps (top run 23) and +28.1 ps with the compact skid blocks (top run 23c), against -23.6 ps on top run 17's placement, ideal clocks (``runs/closure.rst`` Section 17). Routed and repaired, top run 23h signed off at -96.8 ps at SS on 154 endpoints, its worst input paths before repair running into the ready logic, 60 um east of the document channel's mouth (-73.8 ps); with the ready logic and the registers it feeds placed at the mouth (004aceb), top run 24's tree stage met setup at SS (+0.8 ps, placement parasitics) and its global route converged (``runs/closure.rst`` Section 19)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and
@@ -411,4 +411,4 @@ is given (``runs/closure.rst``).
        after the tree. An assertion checks every copy against the enable it
        stands for, and was seen to fire on a wrong copy.
      - setup at SS at the top
-     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). The three windows' skid registers now sit in compact blocks beside their pins, each gate beside its block (top run 23g, not yet signed off, ``runs/closure.rst`` Section 17)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). The three windows' skid registers in compact blocks beside their pins overflowed global routing in the west corners (top run 23g, ``runs/closure.rst`` Section 17). Each enable copy sits at the document channel's mouth with the ready logic since 004aceb (in top run 23h the north copy's path to its gate had 376.6 ps to spare, extracted), and top run 24's tree stage met setup at SS (``runs/closure.rst`` Section 19)
