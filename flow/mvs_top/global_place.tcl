@@ -123,9 +123,12 @@ foreach {window kind} {north enable mid enable south enable north select mid sel
 # doc_data[276] ran from the channel's mouth to a buffer at x = 311 um and
 # back to its skid register and mux at x = 233 um, and the path missed setup
 # by 61.2 ps at SS after the first repair round (extracted); top run 24 kept
-# that buffer. Every buffer on a document input net but the port buffers
-# (input*) is taken out here, and the placement stage's design repair
-# buffers the nets again on the final places.
+# that buffer. Every buffer but the port buffers (input*) on the nets that
+# enter by the channel between the west lanes (doc_data[286:256] and
+# doc_valid) is taken out here, and the placement stage's design repair
+# buffers them again on the final places. Top run 25 took out the north and
+# south windows' buffers as well, and its global route did not converge in
+# the north margin, where their 128 nets then ran unbuffered from the pins.
 proc doc_input_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -143,15 +146,18 @@ proc doc_input_buffers {net} {
 }
 set doc_buffers {}
 foreach bterm [$block getBTerms] {
-  if {![string match doc_data* [$bterm getName]] && [$bterm getName] ne "doc_valid"} continue
-  if {[$bterm getNet] eq "NULL"} continue
+  set channel_input [expr {[$bterm getName] eq "doc_valid"}]
+  if {[regexp {^doc_data\[([0-9]+)\]$} [$bterm getName] -> bit] && $bit >= 256} {
+    set channel_input 1
+  }
+  if {!$channel_input || [$bterm getNet] eq "NULL"} continue
   lappend doc_buffers {*}[doc_input_buffers [$bterm getNet]]
 }
 set doc_buffers [lsort -unique $doc_buffers]
 if {[llength $doc_buffers]} {
   remove_buffers {*}$doc_buffers
 }
-utl::info FLW 970 "[llength $doc_buffers] buffers taken off the document inputs for the design repair to place again."
+utl::info FLW 970 "[llength $doc_buffers] buffers taken off the document channel's inputs for the design repair to place again."
 
 # The skid registers, held FIRM by skid_place.tcl through global placement,
 # are legalized with the rest.
