@@ -79,6 +79,9 @@ top run 23h   repair 2 (18)   -96.8       -3,845    -32.6      -          0     
 top run 23h   sign-off (19)   -96.8       -3,835    -32.6      0          0       6,083 um2  closure.rst
 top run 24    clock tree      0 (+0.8)    0         not read   -          -       not read   closure.rst
 top run 24    GRT (20)        -106.4      -117      not read   0          -       not read   closure.rst
+top run 24    route (21)      -32.0       -855      -52.4      0          0       not read   closure.rst
+top run 25    clock tree      0 (+24.2)   0         not read   -          -       not read   closure.rst
+top run 25    global route    not read    not read  not read   (22)       -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -154,6 +157,12 @@ was SIGNOFF FAIL; slack, clocks and electrical were open on the pending rows.
 
 (20) The global-route stage's repair, by its own count with the flow's 40 ps
 setup margin; the worst endpoint is ``port_q[267]``.
+
+(21) The routed repair's timing before its first round, on the routed
+database's extracted parasitics (``eco/eco.sh``, not sign-off).
+
+(22) Not converged after 60 extra iterations, with overflow in the north
+margin; the run was stopped there.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
