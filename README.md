@@ -106,11 +106,20 @@ carries. Skid registers in compact blocks beside the pins put every port
 register within -29.9 to +19.2 ps of the mean at the tree stage (top run
 23g), but global routing overflowed in the west corners, so the blocks are
 off. Top repair 2 was built before these changes. The committed top flow
-from synthesis (top run 23h) put every port register within -21.6 to +29.9
-ps of the mean at its tree stage, routed with 0 violations, and read setup
--65.5 ps at SS in the flow's own final report, on document inputs into the
-ready logic; its repair rounds and a `signoff run` had not finished when
-this was recorded, so the top in sign-off stays top repair 2.
+from synthesis at b077d62 (top run 23h), repaired by `make top-repair`,
+signed off at setup -96.8 ps at SS on 154 endpoints, better than top repair
+2, but with hold -32.6 ps at FF, port skew 66.7 ps and 20 slew pins, all
+worse, so the top in sign-off stays top repair 2 (`runs/closure.rst`
+Section 19). Its worst input paths ran into the ready logic 60 um east of
+the document channel's mouth; that logic and the registers it feeds are now
+placed at the mouth, and `hold_q` is clocked late with them. With that, top
+run 24 met setup at its tree stage (+0.8 ps, placement parasitics) and
+routed with 0 violations, and before repair it read setup -32.0 ps at SS
+(extracted, 50 endpoints, against -73.8 ps on 124 for top run 23h). Its
+repair rounds and a `signoff run` had not finished when this was recorded.
+Taking the buffers off every document input after global placement (top
+run 25) made the north margin's global route fail to converge; only the
+channel's inputs lose theirs now (top run 26, started).
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
@@ -119,8 +128,9 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   beside the west pins, and back. Moving each port bit to the spine met
   setup at placement but overflowed global routing at the north-west lane's
   corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`). The RTL now chooses the
-  word beside the pins without the enable (top run 23, above); no routed top
-  carries that yet.
+  word beside the pins without the enable: top run 23h signed off at -96.8
+  ps with it, and top run 24, with the ready logic at the channel's mouth,
+  read -32.0 ps before repair (above).
 * Top hold, -23.3 ps at FF on 22 endpoints (-18.4 ps on 16 after the ECO):
   document port inputs, whose hold buffers the full west windows cannot
   hold, and one scan path left at the repair round's bound. Buffers placed
@@ -135,7 +145,8 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   SIGNOFF PASS, as above. Lane run 14, the same from a clean start with the
   current repair, reached GDS in 61 minutes, and its first repair round took
   254 minutes after six DRT-1231 retries (`runs/closure.rst` Section 18);
-  its later rounds had not finished when this was recorded.
+  its second round was stopped in its route to give the top runs the
+  memory, so its later rounds have not run.
 * `make signoff` has not been run end to end, and at that pace it does not
   fit the five hours asked. The hand-off views were built from the databases
   of this state (`make handoff`, `make handoff-frozen`), not from a clean
