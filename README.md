@@ -145,8 +145,9 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   SIGNOFF PASS, as above. Lane run 14, the same from a clean start with the
   current repair, reached GDS in 61 minutes, and its first repair round took
   254 minutes after six DRT-1231 retries (`runs/closure.rst` Section 18);
-  its second round was stopped in its route to give the top runs the
-  memory, so its later rounds have not run.
+  its second round took 68 minutes and left setup -108.6 ps at SS on 5
+  endpoints; the third was stopped in its route to give the top runs the
+  memory, so rounds 3 to 5 have not run.
 * `make signoff` has not been run end to end, and at that pace it does not
   fit the five hours asked. The hand-off views were built from the databases
   of this state (`make handoff`, `make handoff-frozen`), not from a clean
