@@ -74,6 +74,7 @@ top run 23g   global route    not read    not read  not read   76 (15)    -     
 top run 23h   clock tree      -49.3       -180      not read   -          -       not read   closure.rst
 top run 23h   route (17)      -65.5       -1,808    -67.9      0          0       not read   closure.rst
 lane run 14   repair 1 (16)   -301.7      -2,834    -7.0       -          0       not read   closure.rst
+lane run 14   repair 2 (16)   -108.6      -186      +5.2       -          0       not read   closure.rst
 top run 23h   repair 1 (18)   -74.1       -1,337    -34.4      -          0       not read   closure.rst
 top run 23h   repair 2 (18)   -96.8       -3,845    -32.6      -          0       not read   closure.rst
 top run 23h   sign-off (19)   -96.8       -3,835    -32.6      0          0       6,083 um2  closure.rst
