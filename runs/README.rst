@@ -83,6 +83,9 @@ top run 24    GRT (20)        -106.4      -117      not read   0          -     
 top run 24    route (21)      -32.0       -855      -52.4      0          0       not read   closure.rst
 top run 25    clock tree      0 (+24.2)   0         not read   -          -       not read   closure.rst
 top run 25    global route    not read    not read  not read   (22)       -       not read   closure.rst
+top run 24    repair 1 (18)   -22.8       -136      -61.4      -          0       not read   closure.rst
+top run 26    clock tree      0 (+30.3)   0         not read   -          -       not read   closure.rst
+top run 26    GRT (23)        -23.7       -1,231    not read   0          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -164,6 +167,9 @@ database's extracted parasitics (``eco/eco.sh``, not sign-off).
 
 (22) Not converged after 60 extra iterations, with overflow in the north
 margin; the run was stopped there.
+
+(23) The global-route stage's repair while still running, after 460
+iterations, by its own count with the flow's 40 ps setup margin.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

@@ -115,11 +115,14 @@ the document channel's mouth; that logic and the registers it feeds are now
 placed at the mouth, and `hold_q` is clocked late with them. With that, top
 run 24 met setup at its tree stage (+0.8 ps, placement parasitics) and
 routed with 0 violations, and before repair it read setup -32.0 ps at SS
-(extracted, 50 endpoints, against -73.8 ps on 124 for top run 23h). Its
-repair rounds and a `signoff run` had not finished when this was recorded.
-Taking the buffers off every document input after global placement (top
-run 25) made the north margin's global route fail to converge; only the
-channel's inputs lose theirs now (top run 26, started).
+(extracted, 50 endpoints, against -73.8 ps on 124 for top run 23h), and
+-22.8 ps on 26 after the first repair round. Its second round and a
+`signoff run` had not finished when this was recorded. Taking the buffers
+off every document input after global placement (top run 25) made the
+north margin's global route fail to converge; only the channel's inputs
+lose theirs now, and with that top run 26, the committed flow, met setup at
+its tree stage (+30.3 ps) and its global route converged; it has not been
+routed yet.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
