@@ -84,6 +84,7 @@ top run 24    route (21)      -32.0       -855      -52.4      0          0     
 top run 25    clock tree      0 (+24.2)   0         not read   -          -       not read   closure.rst
 top run 25    global route    not read    not read  not read   (22)       -       not read   closure.rst
 top run 24    repair 1 (18)   -22.8       -136      -61.4      -          0       not read   closure.rst
+top run 24    repair 2 (18)   -113.6      -3,864    -22.5      -          0       not read   closure.rst
 top run 26    clock tree      0 (+30.3)   0         not read   -          -       not read   closure.rst
 top run 26    GRT (23)        -23.7       -1,231    not read   0          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================

@@ -116,8 +116,10 @@ placed at the mouth, and `hold_q` is clocked late with them. With that, top
 run 24 met setup at its tree stage (+0.8 ps, placement parasitics) and
 routed with 0 violations, and before repair it read setup -32.0 ps at SS
 (extracted, 50 endpoints, against -73.8 ps on 124 for top run 23h), and
--22.8 ps on 26 after the first repair round. Its second round and a
-`signoff run` had not finished when this was recorded. Taking the buffers
+-22.8 ps on 26 after the first repair round; its second round lost that
+again (-113.6 ps on 111, by the round's own timing, on a middle-window input
+through a buffer that top run 26 takes out), and no `signoff run` was made
+on it. Taking the buffers
 off every document input after global placement (top run 25) made the
 north margin's global route fail to converge; only the channel's inputs
 lose theirs now, and with that top run 26, the committed flow, met setup at
