@@ -87,6 +87,7 @@ top run 24    repair 1 (18)   -22.8       -136      -61.4      -          0     
 top run 24    repair 2 (18)   -113.6      -3,864    -22.5      -          0       not read   closure.rst
 top run 26    clock tree      0 (+30.3)   0         not read   -          -       not read   closure.rst
 top run 26    GRT (23)        -23.7       -1,231    not read   0          -       not read   closure.rst
+top run 26    route (17)      -88.6       -989      -80.7      0          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
