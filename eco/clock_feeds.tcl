@@ -48,11 +48,33 @@ set stray_join_um 30.0
 # registers, which sit beside the document pins (skid_place.tcl) and whose
 # setup paths have over 400 ps of slack, early for their input hold, as the
 # tree stage aims them; the document port's port registers, whose load-enable
-# paths miss setup, late, within the port skew limit of 45.45 ps; the other
+# paths miss setup, late, within the port skew limit of 45.45 ps, and so the
+# score port's: on top run 26 score_ready's load enable missed setup by 57.1
+# ps at SS while their paths to the score_data pins kept 79.4 ps; the other
 # groups at the mean.
 set aim_skid_ps  -30.0
 set aim_port_ps   25.0
 set aim_window_ps 12.0
+
+# The registers that the tree stage clocks CLOCK_LATE_PS past the mean
+# (CLOCK_LATE_REGISTERS, the top's flow configuration): their paths from the
+# document inputs into the ready logic need the time.
+set config [file join [file dirname [info script]] .. flow mvs_top config.mk]
+set stream [open $config]
+set config_text [read $stream]
+close $stream
+if {![regexp -line {^export CLOCK_LATE_REGISTERS\s*=\s*(.*\S)\s*$} $config_text -> ::cf_late_patterns] ||
+    ![regexp -line {^export CLOCK_LATE_PS\s*=\s*(\S+)\s*$} $config_text -> late_ps]} {
+    fail "clock_feeds: CLOCK_LATE_REGISTERS or CLOCK_LATE_PS not found in $config"
+}
+proc cf_is_late_register {inst} {
+    foreach pattern $::cf_late_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 set ::repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::trim_master     [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -597,6 +619,18 @@ dict for {number root} [cf_groups $block] {
     foreach leaf $nodes {
         set registers [cf_direct_registers $leaf]
         if {![llength $registers]} continue
+        # A leaf of the registers clocked late on purpose stays: on top run
+        # 26 this step hung the five late registers' leaves earlier (+57 to
+        # +61 ps after their group's median), the repair round read them 10
+        # to 12 ps before the mean and put two trims ahead of each, and
+        # sign-off then read skid_enable_south_q 60.6 ps after the mean.
+        set late_leaf 0
+        foreach pin $registers {
+            if {[cf_is_late_register [$pin getInst]]} {
+                set late_leaf 1
+            }
+        }
+        if {$late_leaf} continue
         set late [expr {[cf_mean $registers] - $median}]
         if {$late <= $rehang_late_ps} continue
         set input   [cf_clock_input $leaf]
@@ -834,16 +868,34 @@ foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
     set mean [cf_mean $clk_registers]
     set rows {}
     dict for {number root} [cf_groups $block] {
-        set registers [cf_registers_below $root]
-        if {![llength $registers]} continue
-        set name [[[lindex $registers 0] getInst] getName]
-        if {[string match u_doc_in/skid_* $name]} {
-            set offset $aim_skid_ps
-        } elseif {[string match u_doc_in/port_q* $name]} {
-            set offset $aim_port_ps
-        } else {
-            set offset 0.0
+        # A group is aimed by the kind of most of its registers, and the
+        # registers clocked late on purpose, aimed in step 6, count for
+        # neither kind nor mean: with their leaves left in place (step 4),
+        # the score port's group took the aim of its first register, the
+        # late u_doc_in/skid_enable_mid_q, and was aimed 30 ps early.
+        set registers {}
+        set kinds [dict create skid 0 port 0 other 0]
+        foreach pin [cf_registers_below $root] {
+            set inst [$pin getInst]
+            if {[cf_is_late_register $inst]} continue
+            lappend registers $pin
+            if {[string match u_doc_in/skid_* [$inst getName]]} {
+                dict incr kinds skid
+            } elseif {[string match u_doc_in/port_q* [$inst getName]] ||
+                      [string match u_score_out/score_data* [$inst getName]]} {
+                dict incr kinds port
+            } else {
+                dict incr kinds other
+            }
         }
+        if {![llength $registers]} continue
+        set kind other
+        foreach candidate {skid port} {
+            if {[dict get $kinds $candidate] > [dict get $kinds $kind]} {
+                set kind $candidate
+            }
+        }
+        set offset [dict get [dict create skid $aim_skid_ps port $aim_port_ps other 0.0] $kind]
         set bias [expr {[dict exists $cf_bias $number] ? [dict get $cf_bias $number] : 0.0}]
         set miss [expr {[cf_mean $registers] - $mean + $bias - $offset}]
         lappend rows [format "g%s %+.0f (aim %+.0f)" $number [expr {$miss + $offset}] $offset]
@@ -926,25 +978,18 @@ foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
 # late buffers come out.
 set cf_late_in  0
 set cf_late_out 0
+# A trim ahead of a late register is legalized beside the crowded channel
+# mouth, up to 11 um from the pin: on top run 26 two trims each moved their
+# register 35 ps at SS once routed (10 ps before the mean to 60.6 ps after),
+# where the group trims' estimate of 26 ps had aimed 46 ps for both; the hold
+# repair after them read the same estimate and left scan paths into those
+# registers 14.4 ps short at SS. Late trims are counted at the routed figure.
+set late_trim_ps 35.0
 if {$::cf_trims_only} {
-    set config [file join [file dirname [info script]] .. flow mvs_top config.mk]
-    set stream [open $config]
-    set config_text [read $stream]
-    close $stream
-    if {![regexp -line {^export CLOCK_LATE_REGISTERS\s*=\s*(.*\S)\s*$} $config_text -> late_patterns] ||
-        ![regexp -line {^export CLOCK_LATE_PS\s*=\s*(\S+)\s*$} $config_text -> late_ps]} {
-        fail "clock_feeds: CLOCK_LATE_REGISTERS or CLOCK_LATE_PS not found in $config"
-    }
     set mean [cf_mean $clk_registers]
     set rows {}
     foreach inst [$block getInsts] {
-        set late_match 0
-        foreach pattern $late_patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set late_match 1
-            }
-        }
-        if {!$late_match} continue
+        if {![cf_is_late_register $inst]} continue
         set pin [$inst findITerm CLK]
         set arrival [cf_arrival $pin]
         if {$arrival eq ""} {
@@ -954,7 +999,7 @@ if {$::cf_trims_only} {
         set change 0
         if {$miss < -$aim_window_ps} {
             # Trims in, between the clock pin and its net
-            set count [expr {min(6, int(round(-$miss / $trim_ps)))}]
+            set count [expr {min(6, int(round(-$miss / $late_trim_ps)))}]
             lassign [cf_xy $pin] x y
             for {set k 0} {$k < $count} {incr k} {
                 set net  [$pin getNet]
@@ -975,7 +1020,7 @@ if {$::cf_trims_only} {
             }
         } elseif {$miss > $aim_window_ps} {
             # The tree stage's late buffers out, nearest the pin first
-            set count [expr {int(round($miss / $trim_ps))}]
+            set count [expr {int(round($miss / $late_trim_ps))}]
             for {set k 0} {$k < $count} {incr k} {
                 set driver [cf_driver [$pin getNet]]
                 if {$driver eq "NULL"} break
@@ -990,7 +1035,7 @@ if {$::cf_trims_only} {
         lappend rows [format "%s %+.0f (%+d)" [$inst getName] [expr {$arrival - $mean}] $change]
     }
     if {![llength $rows]} {
-        fail "clock_feeds: no register matches CLOCK_LATE_REGISTERS ($late_patterns)"
+        fail "clock_feeds: no register matches CLOCK_LATE_REGISTERS ($::cf_late_patterns)"
     }
     step [format "clock feeds: late registers against the mean at SS (extracted), aim %+.0f ps, buffers in (+) or out (-): %s" \
         $late_ps [join $rows ", "]]

@@ -360,6 +360,11 @@ if {[catch {repair_timing -hold {*}$hold_args} message]} {
 } else {
     step "hold repaired"
 }
+# The inputs left out take delay cells in place of their buffers
+# (eco/hold_delay_cells.tcl), which lifts their exception.
+if {[info exists ::env(ECO_HOLD_SKIP_PORTS)] && $::env(ECO_HOLD_SKIP_PORTS) ne ""} {
+    source $repo/eco/hold_delay_cells.tcl
+}
 }
 
 # =============================================================================
