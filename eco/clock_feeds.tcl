@@ -871,31 +871,39 @@ foreach round [expr {$::cf_trims_only ? {1} : {1 2}}] {
         # A group is aimed by the kind of most of its registers, and the
         # registers clocked late on purpose, aimed in step 6, count for
         # neither kind nor mean: with their leaves left in place (step 4),
-        # the score port's group took the aim of its first register, the
-        # late u_doc_in/skid_enable_mid_q, and was aimed 30 ps early.
+        # a group of score port registers took the aim of its first
+        # register, the late u_doc_in/skid_enable_mid_q, and was aimed 30 ps
+        # early. A group that holds both document and score port registers
+        # stays at the mean: on top run 26 the document port's load enable
+        # started at port_q[265] in such a group (82 endpoints at -35.0 ps at
+        # SS), and aiming it late would take that time from those paths.
         set registers {}
-        set kinds [dict create skid 0 port 0 other 0]
+        set kinds [dict create skid 0 port 0 score 0 other 0]
         foreach pin [cf_registers_below $root] {
             set inst [$pin getInst]
             if {[cf_is_late_register $inst]} continue
             lappend registers $pin
             if {[string match u_doc_in/skid_* [$inst getName]]} {
                 dict incr kinds skid
-            } elseif {[string match u_doc_in/port_q* [$inst getName]] ||
-                      [string match u_score_out/score_data* [$inst getName]]} {
+            } elseif {[string match u_doc_in/port_q* [$inst getName]]} {
                 dict incr kinds port
+            } elseif {[string match u_score_out/score_data* [$inst getName]]} {
+                dict incr kinds score
             } else {
                 dict incr kinds other
             }
         }
         if {![llength $registers]} continue
         set kind other
-        foreach candidate {skid port} {
+        foreach candidate {skid port score} {
             if {[dict get $kinds $candidate] > [dict get $kinds $kind]} {
                 set kind $candidate
             }
         }
-        set offset [dict get [dict create skid $aim_skid_ps port $aim_port_ps other 0.0] $kind]
+        if {[dict get $kinds port] > 0 && [dict get $kinds score] > 0} {
+            set kind other
+        }
+        set offset [dict get [dict create skid $aim_skid_ps port $aim_port_ps score $aim_port_ps other 0.0] $kind]
         set bias [expr {[dict exists $cf_bias $number] ? [dict get $cf_bias $number] : 0.0}]
         set miss [expr {[cf_mean $registers] - $mean + $bias - $offset}]
         lappend rows [format "g%s %+.0f (aim %+.0f)" $number [expr {$miss + $offset}] $offset]
@@ -1050,7 +1058,12 @@ if {!$::cf_trims_only} {
 estimate_parasitics -placement
 set rows {}
 dict for {number root} [cf_groups $block] {
-    set registers [cf_registers_below $root]
+    set registers {}
+    foreach pin [cf_registers_below $root] {
+        if {![cf_is_late_register [$pin getInst]]} {
+            lappend registers $pin
+        }
+    }
     if {![llength $registers]} continue
     set bias [expr {[dict exists $cf_bias $number] ? [dict get $cf_bias $number] : 0.0}]
     lappend rows [format "g%s %+.0f" $number [expr {[cf_mean $registers] - [cf_mean $clk_registers] + $bias}]]
