@@ -76,12 +76,14 @@ top-gds: lane-gds
 # hold on the first one's route, with the document port's inputs left out of
 # hold repair and hold buffers bounded as in eco-top. Its setup repair splits
 # no loads: on top run 26 one split put a BUFx2 on 34.8 fF behind score_ready,
-# and the round ended at -105.3 ps at SS, against -57.1 ps without splits.
+# and the round ended at -105.3 ps at SS, against -57.1 ps without splits. Its
+# hold repair keeps 40 ps of setup slack on the paths that it buffers, since
+# it prices its new nets without wire (eco/eco.tcl).
 top-repair:
 	ECO_KIT=installed ECO_CLOCK_FEEDS=1 ECO_THREADS=8 LANE_ECO_VIEWS=build/mvs_lane/views \
 	    eco/eco.sh mvs_top $(TOP_RESULTS)/6_final.odb build/mvs_top/repair_1
 	ECO_KIT=installed ECO_CLOCK_TRIMS=1 ECO_THREADS=8 ECO_HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
-	    ECO_SETUP_SEQUENCE=unbuffer,sizeup,swap,buffer \
+	    ECO_SETUP_SEQUENCE=unbuffer,sizeup,swap,buffer ECO_HOLD_SETUP_MARGIN=40 \
 	    ECO_HOLD_SKIP_PORTS='doc_data[*] doc_valid' LANE_ECO_VIEWS=build/mvs_lane/views \
 	    eco/eco.sh mvs_top build/mvs_top/repair_1/results/asap7/mvs_top/eco/6_final.odb build/mvs_top/repair_2
 	rm -rf build/mvs_top/repair

@@ -342,6 +342,14 @@ step "setup repaired"
 # read the level's own SDC. ECO_HOLD_BUFFER_PERCENT bounds the hold buffers as
 # a share of the instances (the resizer's default is 20).
 set hold_args [list -hold_margin $::env(ECO_HOLD_MARGIN) -verbose]
+# ECO_HOLD_SETUP_MARGIN is the setup slack that the hold repair keeps on the
+# paths that it buffers. The repair prices its new nets without wire: on top
+# run 26's second round two hold buffers ahead of port_q[265], whose net also
+# fed the document port's load-enable logic, cost 71.3 ps once routed and
+# left 82 endpoints at -35.0 ps at SS.
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne ""} {
+    lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
 if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)] && $::env(ECO_HOLD_BUFFER_PERCENT) ne ""} {
     lappend hold_args -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)
 }
