@@ -148,6 +148,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
         $inst swapMaster [expr {$best eq "" ? $current : $best}]
         if {$best eq ""} continue
         if {$best_x != $x0} {
+            # Every cell is locked in a repair round; a resized one is
+            # unlocked for legalization anyway (eco.tcl).
+            $inst setPlacementStatus PLACED
             $inst setLocation $best_x $y
         }
         if {[$best getWidth] > $x1 - $x0} {
