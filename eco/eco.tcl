@@ -241,6 +241,17 @@ foreach name [dict keys $free_drivers] {
 }
 step "$sized drivers of slew or capacitance misses sized up, [dict size $weak] with no larger master"
 
+# The timer's pin of a cell's pin, looked up by its exact name: a list of
+# names given to get_pins loses escaped names such as dn_data_q\[117\]$_DFF_P_
+# (STA-0363 on lane run 14's fifth round, whose split then had no loads).
+proc eco_sta_pin {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
 # A driver with no larger master (a delay cell, or one already at its
 # largest) gets a buffer beside its output that takes all its loads.
 set eco_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
@@ -254,12 +265,12 @@ foreach name [dict keys $weak] {
         set loads {}
         foreach load [$net getITerms] {
             if {[$load isInputSignal]} {
-                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                lappend loads [eco_sta_pin $load]
             }
         }
         if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
         lassign [$output getAvgXY] found x y
-        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $loads] \
+        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins $loads \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "slew_drive_[$net getId]"]
         dict set free_drivers [get_full_name $buffer] 1
         incr driven
@@ -292,7 +303,7 @@ foreach name [dict keys $free_drivers] {
             if {![$load isInputSignal]} continue
             lassign [$load getAvgXY] found x y
             if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 25.0} {
-                lappend far "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                lappend far [eco_sta_pin $load]
                 incr sum_x $x
                 incr sum_y $y
             }
@@ -301,7 +312,7 @@ foreach name [dict keys $free_drivers] {
         set x [expr {$sum_x / [llength $far]}]
         set y [expr {$sum_y / [llength $far]}]
         set stem "slew_split_[$net getId]"
-        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $far] \
+        set buffer [insert_buffer -buffer_cell $eco_buffer -load_pins $far \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $stem]
         incr split
 

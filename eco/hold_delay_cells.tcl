@@ -31,8 +31,7 @@ proc hold_cell_load_slew {inst} {
     set worst 0.0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} continue
+        set pin [eco_sta_pin $iterm]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
