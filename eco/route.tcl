@@ -41,16 +41,14 @@ while {[gets $stream line] >= 0} {
         clear_wire [$iterm getNet] "pin $name"
         # At a macro, the access points of a pin lie between its neighbours'
         # wires: top run 23h's first repair round met DRT-1231 at an SRAM
-        # read pin. The nets of the macro's pins within 1 um go too.
+        # read pin. Clearing the nets of the pins within 1 um, top run 29's
+        # first round then met it at another pin of the same SRAMs on each
+        # retry (u_score_table/u_bank1 ce_in, u_bank0 rd_out[0] and
+        # rd_out[10]), 23 minutes apiece. The nets of all the macro's pins go.
         if {[[$instance getMaster] isBlock]} {
-            lassign [$iterm getAvgXY] found x y
-            set reach [ord::microns_to_dbu 1.0]
             foreach other [$instance getITerms] {
                 if {$other eq $iterm || [$other getNet] eq "NULL"} continue
-                lassign [$other getAvgXY] other_found other_x other_y
-                if {$found && $other_found && abs($other_x - $x) <= $reach && abs($other_y - $y) <= $reach} {
-                    clear_wire [$other getNet] "beside pin $name"
-                }
+                clear_wire [$other getNet] "on the macro of pin $name"
             }
         }
     } else {
