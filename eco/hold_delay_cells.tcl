@@ -11,7 +11,8 @@
 # gate feed runs 130 um, and wire delay does not shrink with the cells.
 #
 # Here each buffer between such a pin and its loads, up to three buffers
-# deep, that lies on a path that misses hold takes the delay cell (HB1xp67 to
+# deep, that stood before this round on nets whose pins are unchanged, and
+# that lies on a path that misses hold, takes the delay cell (HB1xp67 to
 # HB4xp67 of its own Vt) that brings the worst hold slack through it nearest
 # to zero from below, or the first that reaches zero, while setup through it
 # keeps hold_cell_setup_ps and the slew at its loads stays within
@@ -75,6 +76,23 @@ proc hold_cell_room {x0 x1 y width} {
     return ""
 }
 
+# The terminals of the named nets, as eco.tcl's net_terminals gives them
+proc net_terminals_of {names} {
+    set nets {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        set terminals {}
+        foreach iterm [$net getITerms] {
+            lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend terminals [$bterm getName]
+        }
+        dict set nets $name [lsort $terminals]
+    }
+    return $nets
+}
+
 proc hold_cell_slacks {inst} {
     set pin [get_pins "[$inst getName]/Y"]
     return [list [get_property $pin slack_min] [get_property $pin slack_max]]
@@ -94,8 +112,21 @@ foreach port $skipped {
                 if {![regexp {^(BUF|HB[0-9])x[0-9p]+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> family vt]} continue
                 set output [$inst findITerm Y]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-                dict set hold_cell_candidates [$inst getName] $vt
                 lappend next [$output getNet]
+                # Only a buffer that stood before this round, on nets whose
+                # pins are unchanged, is priced on extracted wires: top run
+                # 29's second round swapped a repeater that its own design
+                # repair had just added (wire18604) for an HB4xp67, priced
+                # without wire, and routed it drove 25.9 fF with 500.8 ps of
+                # slew (-161.8 ps of setup at SS through it).
+                set output_net [[$output getNet] getName]
+                set input_net  [[[$inst findITerm A] getNet] getName]
+                set current_nets [net_terminals_of [list $output_net $input_net]]
+                if {![dict exists $before [$inst getName]] ||
+                    ![dict exists $before_nets $output_net] || ![dict exists $before_nets $input_net] ||
+                    [dict get $before_nets $output_net] ne [dict get $current_nets $output_net] ||
+                    [dict get $before_nets $input_net] ne [dict get $current_nets $input_net]} continue
+                dict set hold_cell_candidates [$inst getName] $vt
             }
         }
         set frontier $next
