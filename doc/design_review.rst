@@ -283,7 +283,7 @@ is given (``runs/closure.rst``).
        gates deep to find the port registers behind the document port's
        hold mux.
      - clocks (port skew) and slack at both levels
-     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 68.8 ps at SS on 6 of 665 port registers and 41.9 ps at FF (top repair 2, the two rounds of ``make top-repair``, which also hang late leaves of a port group earlier and aim the groups on extracted parasitics, ``runs/closure.rst`` Section 16; top repair 1: 231.7 ps on 19; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): three south skid registers in the spine on their own feed (+65 ps) and four middle skid registers at -48 ps; the top's ECO 64.2 ps. Top run 23g (compact skid blocks, not yet signed off): -29.9 to +19.2 ps at SS and -16.6 to +15.4 ps at FF at its tree stage, read with placement parasitics by an analysis session (``runs/closure.rst`` Section 17). Top run 26, whose clock round left every port group within 2 ps of the offset that it predicted, by the next round's own timing: 70.9 ps at SS on 63 of 667 port registers, worst ``skid_mid_q[16]`` (``runs/closure.rst`` Section 20)
+     - lane passed, 40.2 ps (lane run 10 after its fifth repair round, was 64.7 ps); top open, 68.8 ps at SS on 6 of 665 port registers and 41.9 ps at FF (top repair 2, the two rounds of ``make top-repair``, which also hang late leaves of a port group earlier and aim the groups on extracted parasitics, ``runs/closure.rst`` Section 16; top repair 1: 231.7 ps on 19; top run 22: 294.5 ps on 203; top run 16: 174.9 ps on 6): three south skid registers in the spine on their own feed (+65 ps) and four middle skid registers at -48 ps; the top's ECO 64.2 ps. Top run 23g (compact skid blocks, not yet signed off): -29.9 to +19.2 ps at SS and -16.6 to +15.4 ps at FF at its tree stage, read with placement parasitics by an analysis session (``runs/closure.rst`` Section 17). Top run 26, whose clock round left every port group within 2 ps of the offset that it predicted, by the next round's own timing: 70.9 ps at SS on 63 of 667 port registers, worst ``skid_mid_q[16]`` (``runs/closure.rst`` Section 20). Top run 29, whose clock round keeps the leaves of the registers clocked late on purpose and aims each group by most of its registers: 61.7 ps at SS on 21 of 667, worst ``skid_enable_north_q``, one of those late registers, which the first round's group trims left 78 to 96 ps after the mean (``runs/closure.rst`` Section 21)
    * - R26
      - The document port's clock-gate enable misses setup by 149.8 ps at SS,
        since an enable is timed against the gate's early clock.
@@ -297,7 +297,7 @@ is given (``runs/closure.rst``).
        reads its own copy of ``skid_valid_q`` (commits a972c0a and 9134ece;
        assertions hold each copy equal, and fire on a wrong copy).
      - setup at SS at the top
-     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). With the word chosen beside the pins the port registers' worst slack at placement is +9.7 ps (top run 23) and +28.1 ps with the compact skid blocks (top run 23c), against -23.6 ps on top run 17's placement, ideal clocks (``runs/closure.rst`` Section 17). Routed and repaired, top run 23h signed off at -96.8 ps at SS on 154 endpoints, its worst input paths before repair running into the ready logic, 60 um east of the document channel's mouth (-73.8 ps); with the ready logic and the registers it feeds placed at the mouth (004aceb), top run 24's tree stage met setup at SS (+0.8 ps, placement parasitics) and its global route converged (``runs/closure.rst`` Section 19). Top run 26 (the committed flow at 5e81468, repaired by ``make top-repair`` with the clock round trimming each group on its extracted bias, eb54caf) signed off at -105.2 ps at SS on 114 endpoints (-2.79 ns in all), its misses now on ``score_ready``'s load enable, whose wires detour from the channel's mouth to x = 233 um and back, and -6.0 ps on the output path to ``doc_ready`` (``runs/closure.rst`` Section 20)
+     - open: -141.8 ps at SS on 268 endpoints, -172.4 ps after the kit-update ECO (top repair 2; top repair 1: -127.4 ps on 175; top run 22: -128.0 ps on 158; top run 19b: -126.1 ps on 214; top run 16: -125.6 ps, was -149.8 ps on the port gate's enable). The load enable runs 330 um out to the input muxes that the placer puts beside the west pins; moving each port bit to the spine met setup at placement but overflowed global routing (top runs 20 and 21, ``runs/closure.rst`` Section 14). With the word chosen beside the pins the port registers' worst slack at placement is +9.7 ps (top run 23) and +28.1 ps with the compact skid blocks (top run 23c), against -23.6 ps on top run 17's placement, ideal clocks (``runs/closure.rst`` Section 17). Routed and repaired, top run 23h signed off at -96.8 ps at SS on 154 endpoints, its worst input paths before repair running into the ready logic, 60 um east of the document channel's mouth (-73.8 ps); with the ready logic and the registers it feeds placed at the mouth (004aceb), top run 24's tree stage met setup at SS (+0.8 ps, placement parasitics) and its global route converged (``runs/closure.rst`` Section 19). Top run 26 (the committed flow at 5e81468, repaired by ``make top-repair`` with the clock round trimming each group on its extracted bias, eb54caf) signed off at -105.2 ps at SS on 114 endpoints (-2.79 ns in all), its misses now on ``score_ready``'s load enable, whose wires detour from the channel's mouth to x = 233 um and back, and -6.0 ps on the output path to ``doc_ready`` (``runs/closure.rst`` Section 20). Top run 29 (the committed flow at dfb0ae0, with the score port's groups aimed 25 ps late and a hold repair that keeps 40 ps of setup) read +21.8 ps on ``score_ready``'s paths and +58.2 ps on ``doc_ready``'s by an analysis session, but signed off at -161.6 ps at SS on 107 endpoints through a delay cell that its hold step put on a repeater added in the same round, since mended (9af52ae), and the document port's load enable from ``port_q[257]`` read -40.5 ps (``runs/closure.rst`` Section 21)
    * - R27
      - Clock slew of 296 ps at the link registers and 589 ps at the input of
        a lane's clock buffer: the feeds of the far lanes were unbuffered, and

@@ -95,6 +95,16 @@ top run 26    sign-off (25)   -105.2      -2,787    -23.3      0          0     
 top run 26    repair 2b (26)  -57.1       -2,135    -24.0      -          0       not read   closure.rst
 top run 27d   GRT (20)        -229.4      not read  not read   0          -       not read   closure.rst
 top run 28    placement       0           0         not read   -          -       not read   closure.rst
+top run 30    placement (27)  0           0         not read   -          -       not read   closure.rst
+top run 29    GRT (20)        -8.3        -1,170    not read   0          -       not read   closure.rst
+top run 29    route (17)      -39.5       -1,049    not read   0          0       not read   closure.rst
+top run 29    route (21)      -47.5       -1,236    -93.1      0          0       not read   closure.rst
+top run 29    repair 1 (28)   -25.1       -464      -50.5      -          0       not read   closure.rst
+top run 29    repair 2 (28)   -161.8      -2,740    -10.6      -          0       not read   closure.rst
+top run 29    sign-off (29)   -161.6      -2,736    -10.2      0          0       6,086 um2  closure.rst
+lane run 14   repair 4 (28)   +12.8       0         +5.5       -          0       not read   closure.rst
+lane run 14   repair 5 (28)   +12.8       0         +5.5       -          0       not read   closure.rst
+lane run 14   sign-off (30)   +12.8       0         +5.5       0          0       5,017 um2  closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -191,6 +201,22 @@ inputs with no buffer, which top repair 2 passes.
 (26) The second round again from the first round's database, without load
 splits in its setup repair, by its own timing; no ``signoff run``.
 
+(27) Top run 28's flow with the score port's chosen record kept as a net of
+its own in the RTL (not committed): ``score_ready``'s worst path +43.5 ps,
+against +35.0 ps on top run 28 (``runs/closure.rst`` Section 21).
+
+(28) The repair rounds at 7ffa44f to 5183837 (top) and 3dbd785 and c9dacde
+(lane), by each round's own timing on its extracted parasitics
+(``runs/closure.rst`` Section 21).
+
+(29) Run from the main checkout with its build folder pointing at the
+run: SIGNOFF FAIL with electrical and levels failed and slack and clocks
+open; ``levels`` because the lane's report predates a change of
+``rtl/top/mvs_doc_in.sv``.
+
+(30) From its worktree: SIGNOFF FAIL on port skew alone (one query register
+66.8 ps early); lock, levels and record did not apply there.
+
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
 specification's uncertainty and derates, router violations after the
@@ -217,4 +243,5 @@ it, before its repair rounds, drawn by the same script from the flow's
 ``6_final.gds`` (not part of ``make pictures``), and
 ``mvs_top_run26_small.png`` top run 26 after its first repair round and the
 second round without load splits, drawn the same way from that round's
-GDS.
+GDS, as is ``mvs_top_run29_small.png``, top run 29 after its two repair
+rounds.

@@ -135,8 +135,30 @@ mouth, and the repair's second round no longer splits loads, whose one
 split put a BUFx2 on 34.8 fF behind `score_ready`: run again that way on
 top run 26, the round kept the first round's setup, and a sign-off run
 limited to slack, clocks and electrical read -57.2 ps at SS on 112
-endpoints, port skew 60.6 ps and one slew pin at 321.0 ps. No routed top
-carries the port buffers yet.
+endpoints, port skew 60.6 ps and one slew pin at 321.0 ps.
+
+Top run 29, the committed flow at dfb0ae0 from synthesis, routed with 0
+violations and gives every input a buffer (`port_buffers` passes). Its
+repair ran at 7ffa44f to 5183837: the clock round keeps the leaves of the
+registers clocked late on purpose, aims each port group by most of its
+registers and the score port's groups 25 ps late, the hold repair keeps 40
+ps of setup on the paths that it buffers, and the inputs left out of hold
+repair get delay cells in place of their buffers. Its whole `signoff run`
+(`runs/closure.rst` Section 21) said SIGNOFF FAIL: hold -10.2 ps at FF on 9
+endpoints (SS met), the best of any routed top, and by an analysis
+session `score_ready` and `doc_ready` now have +21.8 and +58.2 ps, but setup -161.6 ps at SS on 107
+endpoints (-2.74 ns), 20 slew pins and one capacitance pin, all behind one
+delay cell that the step put on a repeater added in the same round and
+priced without wire (since mended, 9af52ae, not yet run), and port skew
+61.7 ps on `skid_enable_north_q`, a late register that the first round's
+group trims left 78 to 96 ps after the mean. Top repair 2 stays the top in
+sign-off.
+
+The committed lane flow from a clean start (lane run 14, after its five
+repair rounds) passed 26 groups of its whole `signoff run` and failed only
+port skew: one query register, alone on its port subtree's leaf, 66.8 ps
+early at SS (`runs/closure.rst` Section 21). The lane's repair has no clock
+step to mend it.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
@@ -147,26 +169,31 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`). The RTL now chooses the
   word beside the pins without the enable: top run 23h signed off at -96.8
   ps with it, and top run 26, with the ready logic at the channel's mouth,
-  at -105.2 ps (above), now on `score_ready`'s load enable, whose wires
-  detour from the channel's mouth to x = 233 um and back.
+  at -105.2 ps (above), on `score_ready`'s load enable, whose wires
+  detour from the channel's mouth to x = 233 um and back. With the score
+  port's groups aimed late, top run 29 has +21.8 ps there (analysis
+  session), and its misses
+  are one delay cell on a new repeater (-161.6 ps, since mended) and the
+  document port's load enable from `port_q[257]` (-40.5 ps on 83
+  endpoints), whose last buffer drives 111 loads.
 * Top hold, -23.3 ps at FF on 22 endpoints (-18.4 ps on 16 after the ECO):
   document port inputs, whose hold buffers the full west windows cannot
   hold, and one scan path left at the repair round's bound. Buffers placed
   by the ECO were legalized up to 130 um away and missed setup by 863 ps, so
-  both repairs leave these inputs out.
+  both repairs leave these inputs out. Top run 29, whose repair gives those
+  inputs delay cells in their buffers' places, reads -10.2 ps on 9.
 * Top port skew, 68.8 ps at SS on 6 of 665 port registers: three south skid
   registers in the spine on their own 280 um feed from the south gate (+65
   ps), and four middle skid registers at -48 ps, since the trims aim a
-  group's mean, not its range.
+  group's mean, not its range. Top run 29: 61.7 ps on 21 registers, worst a
+  register clocked late on purpose that its group's trims carried along.
 * Two slew pins on the frozen top (337.1 ps at SS), none after the ECO.
-* Lane run 13 (the committed lane flow from a clean start) does not reach
-  SIGNOFF PASS, as above. Lane run 14, the same from a clean start with the
-  current repair, reached GDS in 61 minutes, and its first repair round took
-  254 minutes after six DRT-1231 retries (`runs/closure.rst` Section 18);
-  its second round took 68 minutes and left setup -108.6 ps at SS on 5
-  endpoints, and its third (65 minutes) setup +11.3 ps, hold +4.6 ps at FF
-  and 3 slew pins, by the round's own timing; the fourth was stopped by the
-  end of a session, and no `signoff run` has been made on it.
+* The committed lane flow from a clean start does not reach SIGNOFF PASS:
+  lane run 14, after its five repair rounds (`runs/closure.rst` Sections 18
+  and 21), fails port skew alone, `u_qbuf/query_row[17]` 66.8 ps early at
+  SS (lane run 13: the same register, 65.4 ps), alone on its port subtree's
+  leaf while its neighbours hang on the row clock gate's tree; its first
+  repair round took 254 minutes after six DRT-1231 retries.
 * `make signoff` has not been run end to end, and at that pace it does not
   fit the five hours asked. The hand-off views were built from the databases
   of this state (`make handoff`, `make handoff-frozen`), not from a clean
