@@ -99,8 +99,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MVS_TOP_FLOW)/pre_cts.tcl
 export TRUNK_CLOCKS           = clk
-# The top's SRAM write paths carry long control logic, so its SRAMs lead the
-# registers by less than the lane's.
+# The SRAMs lead the registers by 40 ps, as in the lane. Their inputs need
+# 50 ps of hold, which the lead gives out of the write paths' setup, and a
+# larger lead puts hold buffers on the read bits (lane run 7's placement:
+# 2,761 buffers at 40 ps, 4,069 at 80 ps).
 export SRAM_CLOCK_LEAD_PS     = 40
 export POST_CTS_TCL           = $(MVS_TOP_FLOW)/post_cts.tcl
 export PORT_SUBTREE_CLOCKS    = clk
