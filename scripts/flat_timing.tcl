@@ -4,7 +4,8 @@
 
 # Usage: MODE=func|shift CORNER=slow|fast sta -no_splash -exit scripts/flat_timing.tcl
 # Optional: TOP_OUT, LANE_OUT (sign-off run folders), TOP_NETLIST, LANE_NETLIST,
-# REPORT_DIR, and PARASITICS=none to time netlists that have no extraction yet.
+# REPORT_DIR, CELL_LIBRARY_DIR (the updated kit's cell Liberty for the ECO
+# pair), and PARASITICS=none to time netlists that have no extraction yet.
 # Each corner needs a session of its own. Setup is judged at slow, hold at fast.
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
@@ -70,7 +71,7 @@ if {$parasitics} {
 # The RVT buffer is read only for the SDC's boundary driver. Message 1212 is
 # the kit's own Liberty form of output-port timing groups.
 suppress_msg 1212
-set library_dir $kit/lib/NLDM
+set library_dir [setting CELL_LIBRARY_DIR $kit/lib/NLDM]
 foreach vt {LVT SLVT} {
     read_liberty $library_dir/asap7sc7p5t_AO_${vt}_$process($corner)_nldm_211120.lib.gz
     read_liberty $library_dir/asap7sc7p5t_OA_${vt}_$process($corner)_nldm_211120.lib.gz
@@ -82,7 +83,7 @@ read_liberty $library_dir/asap7sc7p5t_INVBUF_RVT_$process($corner)_nldm_220122.l
 
 # The SRAMs have a typical view only.
 foreach sram {fakeram7_64x256 fakeram7_256x256 fakeram_256x128 fakeram7_256x34} {
-    read_liberty $library_dir/$sram.lib
+    read_liberty $kit/lib/NLDM/$sram.lib
 }
 
 # =============================================================================

@@ -6,7 +6,8 @@
 # Builds the lane and the top from their sources to GDS with their routed
 # repairs, takes the kit update by ECO at both levels, runs signoff on the four
 # configurations (mvs_lane, mvs_top, mvs_lane_eco, mvs_top_eco), then the
-# project's own checks, and builds the hand-off views. Exits non-zero unless
+# project's own checks, flat timing of the frozen pair and of the ECO pair
+# among them, and builds the hand-off views. Exits non-zero unless
 # every configuration says SIGNOFF PASS and every own check passes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -101,6 +102,8 @@ top_checks() {
     step "SLVT share mvs_top" slvt_share $top/6_final.odb
     step "IR drop of both levels" python3 scripts/ir_sum.py
     step "flat timing" scripts/flat_timing.sh
+    step "flat timing mvs_top_eco" env TOP_OUT=build/signoff/mvs_top_eco LANE_OUT=build/signoff/mvs_lane_eco \
+        CELL_LIBRARY_DIR=build/kit_update/derived/lib/NLDM REPORT_DIR=build/flat_timing_eco scripts/flat_timing.sh
     step "kit update capacitance mvs_top" kit_update $top/6_final.odb constraints/mvs_top.sdc \
         build/mvs_top/lane/mvs_lane_slow.lib
     step "banned cells mvs_top_eco" banned $top_eco/6_final.odb build/make_signoff/banned_top.log
