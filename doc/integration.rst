@@ -129,9 +129,10 @@ which each port accepts a transfer again, is given in "Bangkok-MVS Interface",
 Section 6.
 
 After a core reset the host loads the query and sends its setup again. After a
-reset of either domain the ring side sends the settings to the core again, and
-no query starts until this is done, about 180 ns after the later of the two
-domains leaves reset ("Bangkok-MVS Specification", Section 8.3).
+reset of either domain the ring side sends the settings to the core again in
+six transfers of four ``ring_clk`` cycles, and no query starts until this is
+done, about 230 ns (23 ``ring_clk`` cycles) after the later of the two domains
+leaves reset ("Bangkok-MVS Specification", Section 8.3).
 
 3 Power grid and bumps
 ======================

@@ -69,11 +69,14 @@ query can be sent at any time after the first centroid row of the current one.
 
 ``doc_ready`` is low while pruning stalls (staging full, or a dispatch read
 winning arbitration), while eight documents already wait for their records in
-either the survivor or the pruned-record queue, while a first centroid row
-waits for its swap, while the lane FIFOs have no credit for a centroid, from
-the edge that takes a setup's last centroid row until its write-back has
-ended (for every kind of beat), and after a core reset until the lanes have
-left it (Section 6).
+either the survivor or the pruned-record queue, while a first centroid row in
+the port register waits for its swap, while the lane FIFOs have no credit for
+a centroid, from the edge that takes a setup's last centroid row until its
+write-back has ended (for every kind of beat), and after a core reset until
+the lanes have left it (Section 6). Because ``doc_ready`` is registered, it
+falls on the edge after a stall begins. The beat taken on the edge at which
+the stall begins waits in a skid register behind the port register until the
+stall ends, and it is then handled in order.
 
 2.2 Beat layout
 ---------------
@@ -95,6 +98,10 @@ Bits         Field         Content
 286:271      doc_id        document identifier (document tokens)
 287          reserved      ignored
 ===========  ============  =================================================================
+
+Fields that the kind of a beat does not use are ignored (``quarter`` of a
+document token, ``doc_id`` of query and centroid rows), and ``last`` is ignored
+in a query row.
 
 2.3 Outcome of each beat
 ------------------------
@@ -150,7 +157,7 @@ The following rules complete the table.
   (``doc_ready`` low) until every centroid of the setup has been written back
   and the phase is DOCS. The write-back ends on its own, so the wait is
   bounded by the centroids still queued in the lanes (at most 32 a lane, at
-  128 cycles each, about 4,100 cycles).
+  135 cycles each, about 4,500 cycles).
 * If the row with ``last`` is not quarter 3 of its centroid, the remaining
   quarters of that centroid are sent to its lane as zeros, and its row is
   written back like the others. A centroid row after centroid 1023 quarter 3
@@ -207,15 +214,21 @@ Bit    Flag          Set when
 3.2 Record order and timing
 ---------------------------
 
-A pruned or NO_QUERY record is sent from the decision register and does not wait
-behind survivors. A survivor record is sent when the merge has the maxima of
-all four lanes. Pruned and NO_QUERY records leave in document order among
-themselves, and so do survivor records. The order between a survivor record
-and the others is free, and ``doc_id`` identifies them.
+A pruned or NO_QUERY record is sent from the decision register, and a survivor
+record once the merge has the maxima of all four lanes. Pruned and NO_QUERY
+records leave in document order among themselves, and so do survivor records.
+The order between the two kinds is free within the bound below, and ``doc_id``
+identifies the records.
 
-The time from the last token of a document to its pruned record is given in
-"Bangkok-MVS Specification", Sections 4.2 and 4.7. When the output queue is
-full, pruning stalls and the merge waits, and no record is dropped.
+The records already in the port and skid registers of the score port leave
+first. After them, the oldest waiting survivor record is sent after at most
+one pruned or NO_QUERY record, and the oldest waiting pruned or NO_QUERY record
+after at most one survivor record.
+
+The time from the last token of a document to its pruned or NO_QUERY record,
+and the stalls that lengthen it, are given in "Bangkok-MVS Specification",
+Section 4.2, and the figure that measures it in Section 4.7. When the output
+queue is full, pruning stalls and the merge waits, and no record is dropped.
 
 4 Register ring
 ===============
@@ -325,31 +338,43 @@ Bits   Name                 Meaning
                             report of the core after it
 1      settings_valid       the standby set has received the whole register
                             file since the last reset
-2      swap_pending         a first centroid row waits at the port for its swap
+2      swap_pending         a first centroid row in the port register waits for
+                            its swap
 4:3    phase                0 NO_QUERY, 1 SETUP, 2 DOCS
 =====  ===================  =====================================================
 
-The bits of ``ERRORS`` are defined below. A bit is set by its event and
-cleared by writing 1 to it. An event in the same cycle as the clear leaves the
-bit set.
+The bits of ``ERRORS`` are defined below, each with the point at which its
+event occurs. A bit is set by its event and cleared by writing 1 to it. An
+event in the same cycle as the clear leaves the bit set.
 
 =====  ===================  =====================================================
 Bit    Name                 Event
 =====  ===================  =====================================================
-0      KIND                 beat of reserved kind
-1      CENTROID_ORDER       centroid row out of order
-2      SETUP_COUNT          setup ended on a row other than the last centroid
-3      NO_QUERY             document discarded
+0      KIND                 beat of reserved kind, when the core handles it in
+                            the port register
+1      CENTROID_ORDER       centroid row out of order, when the core handles it
+                            in the port register
+2      SETUP_COUNT          setup ended on a row other than the last centroid,
+                            at the row with ``last``
+3      NO_QUERY             document discarded, at its last token
 4      OVERLONG             document ended at its 256th token
-5      INDEX_RANGE          centroid index at or above ``CENTROIDS``
+5      INDEX_RANGE          scored token with a centroid index at or above
+                            ``CENTROIDS``, at that token
 6      WRITE_REJECTED       settings write refused while a swap was pending
 =====  ===================  =====================================================
+
+While the document port is held (Section 2.1), the core can handle a beat long
+after its handshake, so a KIND or CENTROID_ORDER bit can be set after an
+``ERRORS`` clear or a ring reset that follows the handshake. Tokens dropped
+after the 256th token of a document are not scored and do not raise
+INDEX_RANGE.
 
 A read never waits for the core. A read of a setting returns the master copy.
 ``STATUS``, ``SWAP_COUNT`` and the events of ``ERRORS`` bits 5:0 come from a
 report that the core sends again as soon as the ring side has taken the
-previous one. A read therefore returns one whole report, which lags the core
-by a few ``ring_clk`` cycles. A reset of either domain clears the report, so
+previous one. A read therefore returns one whole report. At the rated clocks
+the report is refreshed every three ``ring_clk`` cycles and is at most about
+six cycles old when read. A reset of either domain clears the report, so
 until the first report after it ``STATUS`` reads 0x01 and ``SWAP_COUNT`` reads
 0. Core events that occur during a reset of either domain, or before the core
 has seen the ring side leave it, are not recorded. ``ERRORS`` is cleared by
@@ -373,15 +398,23 @@ write to ``ERRORS``                            OK           bits written with 1 
 settings write while ``rst_n`` is low          CORE_RESET   master copy written
 =============================================  ===========  ============================
 
-The range is checked on the field bits alone (``QUERY_TOKENS`` bits 5:0 from 1
-to 32, ``CENTROIDS`` bits 10:0 from 1 to 1,024), so a value with higher bits
-set is taken by its field. These refusals do not set ``ERRORS.WRITE_REJECTED``.
-The ring side sees ``rst_n`` through a synchronizer, so CORE_RESET is given
-until the second rising edge of ``ring_clk`` after ``rst_n`` rises.
+The range is checked first, on the field bits alone (``QUERY_TOKENS`` bits
+5:0 from 1 to 32, ``CENTROIDS`` bits 10:0 from 1 to 1,024), so a value with
+higher bits set is taken by its field. An out-of-range settings write while
+``rst_n`` is low is therefore answered REJECTED and writes nothing. These
+refusals do not set ``ERRORS.WRITE_REJECTED``. The ring side sees ``rst_n``
+through a synchronizer, and a settings write is judged on ``rst_n`` as the
+synchronizer samples it at the edge that takes flit 3 of the write. A write
+whose flit 3 is taken before ``rst_n`` rises is answered CORE_RESET, and one
+whose flit 3 is taken at the first rising edge of ``ring_clk`` after the rise,
+or later, is carried to the core.
 
 Any other settings write (0x01 to 0x05) is carried to the standby set of the
-core, and its response is sent once the core has answered, a few ``ring_clk``
-cycles later. The outcome depends on the core, as given below.
+core, and its response is sent once the core has answered. When no resend is
+under way, flit 0 of the response leaves on ``ring_out_*`` from edge E + 9,
+where E takes flit 3 of the write. During a resend the write waits for the
+resend to end (Section 7), and its response follows. The outcome depends on
+the core, as given below.
 
 ========================================  ===========  ======================================
 Core when the write reaches it            Status       Effect
@@ -584,10 +617,11 @@ below, or the order is stated to be free.
      - They cannot meet, because setup writes occur only in SETUP, when
        pruning and dispatch are idle.
    * - settings write and swap
-     - A write that the core takes while a first centroid row waits at the
-       port (``swap_pending``) is refused with REJECTED. A write that the core
-       takes before that row enters the port register is used by its swap,
-       and one taken after the swap is used by the next swap.
+     - A write that the core takes while a first centroid row waits in the
+       port register for its swap (``swap_pending``) is refused with
+       REJECTED. A write that the core takes before that row enters the port
+       register is used by its swap, and one taken after the swap is used by
+       the next swap.
    * - settings write and resend after a reset
      - The write waits until the resend is done and is then carried to the
        core, so the standby set ends with the written value.
@@ -602,8 +636,10 @@ below, or the order is stated to be free.
      - The read returns one whole report of the core, not a mix of two.
    * - records of pruned and surviving documents
      - Each kind leaves in document order. The order between the kinds is
-       free, and records ready in the same cycle leave one after the other in
-       either order.
+       free, except that once the records in the port and skid registers of
+       the score port have left, the oldest waiting record of either kind is
+       sent after at most one record of the other kind (Section 3.2). Records
+       ready in the same cycle leave one after the other in either order.
    * - credit return and entry sent to one lane in the same cycle
      - The credit counter keeps its value.
    * - QUERY row, entry, SWAP and PULL on one down link

@@ -109,10 +109,11 @@ scored once all centroids of the setup have been written back, when the phase
 becomes DOCS. The outcome of each beat in each phase, including beats that
 arrive out of order, is given in "Bangkok-MVS Interface", Section 2.3.
 
-A lane needs 128 cycles for a centroid (Section 4.6). A full setup of 1,024
-centroids therefore takes 1,024 x 128 / 4 = 32,768 cycles in the lanes, about
-36 us. Each query row takes two cycles on the lane links, so a query of 32
-tokens (128 rows) loads in 256 cycles.
+A lane needs 135 cycles for a centroid (Section 4.6). A full setup of 1,024
+centroids therefore takes 1,024 x 135 / 4 = 34,560 cycles in the lanes, about
+31.4 us. Each query row takes two cycles on the lane links, so a query of 32
+tokens (128 rows) loads in 256 cycles while no entry waits for the links. A
+waiting entry and the query rows take the links in turn (Section 4.5).
 
 4 Units and pipelines
 =====================
@@ -150,7 +151,8 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 
 Pruning takes one token a cycle. In the table below, E is the clock edge at
 which a token is handed over on the document stream, and each row names what is
-registered at the edge given.
+registered at the edge given. The table holds for a token that enters the port
+register at its handshake.
 
 =======  ===================================================================
 Edge     Step
@@ -171,10 +173,20 @@ E+8      handshake of the pruned record when ``score_ready`` is high
 The running-max update is the only loop of the pipeline. It is an 8-bit compare and select
 between two registers, and the clock-to-output of the SRAM stays outside it.
 The decision is registered 6 cycles after the last token, within the
-specification's bound of 8. A pruned record is sent from the decision register
-and does not wait behind survivors, so with the score stream ready and idle its
-handshake falls on edge E+8. This is exactly the goal of the figure
-``decision_cycles`` (Section 4.7), so no stage can be added to this path.
+specification's bound of 8. The bound holds while pruning does not stall. A
+last token that is taken as pruning stalls waits in the port or skid register
+of the document port until the stall ends ("Bangkok-MVS Interface",
+Section 2.1).
+
+A pruned or NO_QUERY record is sent from the decision register. The records
+already in the port and skid registers of the score port leave first. After
+them, the oldest waiting survivor record is sent after at most one pruned or
+NO_QUERY record, and the oldest waiting pruned or NO_QUERY record after at most
+one survivor record. With no survivors and ``score_ready`` high, the handshake of a pruned
+or NO_QUERY record falls on edge E+8, and with a survivor record waiting it can
+fall one record later. The figure ``decision_cycles`` (Section 4.7) is measured
+with no survivors and ``score_ready`` high, and it meets its goal of 8 edges
+exactly, so no stage can be added to this path.
 
 4.3 Staging
 -----------
@@ -220,6 +232,12 @@ document receives an empty entry instead, so each lane yields one finished set
 for each surviving document. Each entry uses one credit of the lane FIFO. In
 SETUP, dispatch sends each centroid as two entries to its lane.
 
+The lane links carry, in order of priority, the rest of an entry or a query
+row already begun, a PULL, a SWAP, a query row and an entry. Once a query row
+is sent while an entry waits with a credit, the entry is sent next, so an
+entry waits behind at most one query row and a query row behind at most one
+entry of four beats.
+
 The merge handles survivors in document order. Once all four lanes have sent
 FINISHED for the oldest survivor, it pulls their maxima, takes the 4-way
 maximum of each query token slot, masks the slots at and above QT and adds the
@@ -251,8 +269,8 @@ Unit                     Function
 A lane reads one 256-bit query row a cycle, row (q, k) holding the 32
 dimensions of quarter k of query token q. A query token takes 4 cycles and a
 document token 128. The next entry is read from the FIFO while the current one
-is scored, so consecutive entries follow without a gap. The stages are listed
-below in the order in which a row passes through them.
+is scored, so consecutive token entries follow without a gap. The stages are
+listed below in the order in which a row passes through them.
 
 =======  ====================================================================
 Stage    Work
@@ -293,8 +311,11 @@ maxima are copied to the finished set and the lane sends FINISHED, so the next
 document starts at once. On PULL the lane sends its maxima and frees the set. A
 lane whose finished set has not been pulled stalls at its next document end.
 
-A centroid arrives as two entries and takes 32 x 4 = 128 cycles. Its result
-row, S[q] = sat8(dot >>> ``SIM_SHIFT``) for each q, returns as a SCORE_ROW.
+A centroid arrives as two entries and takes 135 cycles, 32 x 4 = 128 in the
+MAC and 7 to fetch the next centroid. Its two entries fill both the current
+and the next entry registers of the lane, so the next centroid is read from the
+FIFO only after it ends. Its result row, S[q] = sat8(dot >>> ``SIM_SHIFT``)
+for each q, returns as a SCORE_ROW.
 
 4.7 Rates and sizing
 --------------------
@@ -340,7 +361,7 @@ Figure                            Measured                                      
                                   tokens)
 ``decision_cycles``               worst edges from the last token handshake     <= 8
                                   to that of its pruned record, with
-                                  ``score_ready`` high and the queue empty
+                                  ``score_ready`` high and no survivors
 ================================  ============================================  =========
 
 5 Memories
@@ -579,8 +600,8 @@ of the registers.
 ================  ==============================  ======================================
 Macro             Arrival                         Reason
 ================  ==============================  ======================================
-lane SRAM         80 ps ahead of the registers    50 ps of hold on every SRAM input
-top SRAM          40 ps ahead                     long write-control paths in the top
+lane SRAM         40 ps ahead of the registers    50 ps of hold on every SRAM input
+top SRAM          40 ps ahead                     the same
 ``mvs_lane``      ahead by its insertion delay    lane registers meet the top's
 ================  ==============================  ======================================
 
@@ -651,8 +672,9 @@ After either reset ends, the ring side sends the settings 0x01 to 0x05 to the
 core standby set and then a final word, RESEND_DONE. ``settings_valid`` is
 cleared by either reset and set by RESEND_DONE, and the swap waits for it. A
 swap can therefore never activate a set that is partly at reset values. Each of
-the six transfers takes about three ring cycles, so ``settings_valid`` rises
-about 180 ns after the later of the two domains leaves reset.
+the six transfers takes four ``ring_clk`` cycles, and ``settings_valid`` rises
+about 230 ns (23 ``ring_clk`` cycles) after the later of the two domains
+leaves reset.
 
 8.4 Minimum reset lengths
 -------------------------
@@ -708,47 +730,31 @@ Scan chains never mix clock domains. The chains are listed below.
 ======================  ===============  ===============================================
 Chain                   Domain           Contents
 ======================  ===============  ===============================================
-top ``scan_in[6:0]``    core             core flip-flops of the top, and the lane chains
-top ``scan_in[8:7]``    pass-through     the 1,024 stage flip-flops, 512 on each chain
+top ``scan_in[6:0]``    core             core flip-flops of the top
+top ``scan_in[8:7]``    pass-through     the 1,024 stage flip-flops, stage 2 on chain 7
+                                         and stage 1 on chain 8
 top ``scan_in[9]``      ring             ring node and register file
+top ``lane_scan_in``    core             chain k of ``u_lane<n>`` on bit 2n + k
 lane ``scan_in[1:0]``   core             flip-flops of the lane
 ======================  ===============  ===============================================
 
-The two chains of each lane are joined into the core chains of the top. The
-reset synchronizers are the only flip-flops outside the chains. Chains are
-stitched at scan insertion, and ``scan_out`` is driven low in the RTL.
+The two chains of each lane have top ports of their own, and each of these
+16 ports passes through one register on ``clk`` beside its pin. The reset
+synchronizers are the only flip-flops outside the chains. Chains are stitched
+at scan insertion, and ``scan_out`` is driven low in the RTL.
 
 Plain flip-flops are swapped for scan flip-flops (``SDFH``) before placement,
 and the chains are stitched by location after global placement. Within a
 domain the flip-flops behind one clock gate are walked together, in bands
 10 um high with alternating direction, because the hops inside one gated
-subtree see little skew and so need no hold repair. The walk is cut into
-chains of equal weight, a lane chain counting as 2,400 flip-flops. ASAP7's
-scan flip-flop has only an inverted output, so every stage inverts. A chain
-never ends on the first stage of a synchronizer.
+subtree see little skew and so need no hold repair. The walk of each domain is
+cut into chains of equal length. ASAP7's scan flip-flop has only an inverted
+output, so every stage inverts. A chain never ends on the first stage of a
+synchronizer.
 
-The stitched lengths are given below (lane run 4 and top run 8). The lanes
-have 4,645 flip-flops for their two chains, so their chains are far longer
-than the 1,000 flip-flops that a chain would usually hold, and the top's core
-chains carry whole lane chains. Shift time is set by the longest chain,
-5,310 cycles or 53 us at 100 MHz. The lengths were traced from the placed
-netlists by ``scripts/scan_shift.sh``.
-
-==========================  ======================================  ==========
-Chain                       Elements                                Flip-flops
-==========================  ======================================  ==========
-lane 0                      lane flip-flops                         2,323
-lane 1                      lane flip-flops                         2,322
-top 0                       top core flip-flops, lane chains        5,310
-top 1                       one lane chain                          2,323
-top 2                       top core flip-flops, a lane chain       2,726
-top 3                       top core flip-flops, lane chains        5,082
-top 4                       top core flip-flops, a lane chain       2,511
-top 5                       top core flip-flops, a lane chain       2,766
-top 6                       top core flip-flops                     3,556
-top 7 and 8                 pass-through stages 1 and 2             512 each
-top 9                       ring node and register file             327
-==========================  ======================================  ==========
+The lanes have 4,645 flip-flops for their two chains, so the lane chains are
+the longest and set the shift time. The traced length of every chain and the
+shift time are given in "Bangkok-MVS Integration Notes", Section 7.
 
 10 Budgets and margins
 ======================
@@ -818,13 +824,14 @@ clock gates are LVT at both levels.
 10.5 Setup margin after route
 -----------------------------
 
-Both levels keep a setup margin of 30 ps at SS after route, for the kit
-update (Section 11). The update adds 12% to the M1 to M5 capacitance. If about
-half of the delay of a full-period path depends on load and about 40% of that
-load is M1 to M5 wire, the path slows by about 0.12 x 0.5 x 0.4 x 882 = 21 ps,
-plus a few ps of wire RC. The margin is confirmed before RTL freeze by timing
-the first routed database with the updated capacitance. Because the sequential
-cells are already LVT, the update changes no flip-flop timing.
+The lane keeps a setup margin of 30 ps and the top one of 40 ps at SS after
+route, for the kit update (Section 11). The update adds 12% to the M1 to M5
+capacitance. If about half of the delay of a full-period path depends on load
+and about 40% of that load is M1 to M5 wire, the path slows by about
+0.12 x 0.5 x 0.4 x 882 = 21 ps, plus a few ps of wire RC. Timing the routed
+databases with the updated capacitance gave 24.4 ps at the lane (lane run 7)
+and 37.9 ps at the top (top run 14), which set the two margins. Because the
+sequential cells are already LVT, the update changes no flip-flop timing.
 
 11 Kit update
 =============

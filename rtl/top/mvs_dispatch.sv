@@ -128,7 +128,15 @@ module mvs_dispatch (
     assign entry_done      = sending_q & (send_beat_q == 2'd3);
 
     // An entry and a query row hold the bus to their last beat, and a pull
-    // goes first so that the lanes are not kept at a document end.
+    // goes first so that the lanes are not kept at a document end. Once a
+    // query row goes while an entry waits, the entry goes next, so that a
+    // steady run of query rows cannot hold survivor tokens.
+    logic               entry_waiting;
+    logic               entry_turn_q;
+
+    assign entry_waiting = ((entry_state_q == ENTRY_FULL) && (credit_q[entry_lane_q] != 7'd0))
+                         | ((empty_count_q != 2'd0) && (credit_q[empty_lane_q] != 7'd0));
+
     always_comb begin
         dn_valid    = 4'd0;
         dn_tag      = 12'd0;
@@ -158,7 +166,7 @@ module mvs_dispatch (
             dn_tag    = {DN_SWAP, 9'd0};
             dn_data   = {92'd0, standby_sim_shift, standby_bucket};
             swap_take = 1'b1;
-        end else if (query_request) begin
+        end else if (query_request && !entry_turn_q) begin
             dn_valid    = 4'b1111;
             dn_tag      = {DN_QUERY, 1'b0, 1'b0, beat_quarter, beat_index[4:0]};
             dn_data     = beat_payload[127:0];
@@ -189,6 +197,31 @@ module mvs_dispatch (
                 sending_q   <= (send_beat_q != 2'd3);
                 send_beat_q <= send_beat_q + 2'd1;
             end
+        end
+    end
+
+    // entry turn
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_turn_q <= 1'b0;
+        end else if (entry_start || empty_start) begin
+            entry_turn_q <= 1'b0;
+        end else if (query_start && entry_waiting) begin
+            entry_turn_q <= 1'b1;
+        end
+    end
+
+    // Turn against the waiting entry
+    // A waiting entry keeps its credit and its state until it starts, so a
+    // turn never blocks query rows with nothing to send.
+    logic               turn_checked = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            turn_checked <= 1'b1;
+        end
+        if (rst_n && turn_checked) begin
+            assert (!entry_turn_q || entry_waiting);
         end
     end
 

@@ -62,10 +62,13 @@ module mvs_score_out (
     // ---------------------------------------------------------------------------
 
     // Pruned records go ahead of survivors, and a pruned record meets an empty
-    // queue straight from the decision register.
+    // queue straight from the decision register. Once a pruned record leaves
+    // while a survivor record waits, the survivor record goes next, so that a
+    // steady pruned stream cannot hold it.
     logic           offer_valid;
     logic [63:0]    offer;
     logic           offer_take;
+    logic           survivor_turn_q;
 
     always_comb begin
         pruned_pop    = 1'b0;
@@ -73,7 +76,12 @@ module mvs_score_out (
         survivor_pop  = 1'b0;
         offer_valid   = 1'b1;
         offer         = 64'd0;
-        if (pruned_count_q != 4'd0) begin
+        if (survivor_turn_q) begin
+            survivor_pop = offer_take;
+            offer        = {survivor_doc_id_q[survivor_read_q], 12'd0,
+                            survivor_flags_q[survivor_read_q], 2'd0,
+                            survivor_score_q[survivor_read_q]};
+        end else if (pruned_count_q != 4'd0) begin
             pruned_pop = offer_take;
             offer      = {pruned_doc_id_q[pruned_read_q], 12'd0, pruned_flags_q[pruned_read_q],
                           {19{pruned_score_q[pruned_read_q][12]}}, pruned_score_q[pruned_read_q]};
@@ -165,6 +173,32 @@ module mvs_score_out (
                 survivor_read_q <= ~survivor_read_q;
             end
             survivor_count_q <= survivor_count_q + {1'b0, survivor_take} - {1'b0, survivor_pop};
+        end
+    end
+
+    // survivor turn
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            survivor_turn_q <= 1'b0;
+        end else if (survivor_pop) begin
+            survivor_turn_q <= 1'b0;
+        end else if (record_leave && survivor_count_q != 2'd0) begin
+            survivor_turn_q <= 1'b1;
+        end
+    end
+
+    // Turn and queue space against the queue counts
+    // A turn offers the survivor queue without looking at its count, and the
+    // reservation at each document end keeps the pruned queue from overflow.
+    logic           queues_checked = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            queues_checked <= 1'b1;
+        end
+        if (rst_n && queues_checked) begin
+            assert (!survivor_turn_q || survivor_count_q != 2'd0);
+            assert (!pruned_push || pruned_count_q != 4'(PRUNED_DEPTH) || pruned_pop);
         end
     end
 
