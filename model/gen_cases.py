@@ -313,6 +313,29 @@ def low_index(query):
     return min(range(len(query.rows)), key=lambda c: sum(query.rows[c][:query.query_tokens]))
 
 
+# Centroid 0 scores 127 in every slot, and every other centroid stays below 127
+# in slot 0, so a document survives exactly when it holds centroid 0.
+PEAK_SUM = 127 * m.QUERY_SLOTS
+
+
+def peak_query(rng, centroids=256, sim_shift=9):
+    query = Query(rng, centroids, sim_shift, m.QUERY_SLOTS)
+    signs = [rng.choice((-1, 1)) for _ in range(m.DIMENSIONS)]
+    query.values = [[sign * rng.randint(1, 127) for sign in signs] for _ in range(m.QUERY_SLOTS)]
+    query.centroid_values[0] = [127 * sign for sign in signs]
+    for index in range(1, centroids):
+        while m.centroid_score(query.values[0], query.centroid_values[index], sim_shift) == 127:
+            query.centroid_values[index] = int8_matrix(rng, 1)[0]
+    query.rows = [m.table_row(query.values, c, sim_shift) for c in query.centroid_values]
+    if query.prune_sum([(0, None)]) != PEAK_SUM:
+        raise m.ModelError("centroid 0 does not reach 127 in every slot")
+    return query
+
+
+def peak_document(rng, length, centroids):
+    return [(0, [rng.randrange(4) for _ in range(m.DIMENSIONS)])] + random_tokens(rng, length - 1, centroids)
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -388,6 +411,13 @@ def case_prune_rate():
     case.mark(MARK_PRUNE_STOP)
 
     case.mark(MARK_DECISION_OFF)
+
+    # survivor ahead of a pruned token every cycle
+    peak = peak_query(rng)
+    load(case, peak, bucket_word(rng), PEAK_SUM)
+    case.document(peak_document(rng, 45, 256))
+    for _ in range(6000):
+        case.document(random_tokens(rng, 1, 256, 1))
     case.end()
     return case
 
@@ -526,6 +556,17 @@ def case_backpressure():
     case.drain()
     case.ready(0)
     case.valid(0)
+
+    # survivors among pruned documents, ready in a quarter of the cycles
+    peak = peak_query(rng)
+    load(case, peak, bucket_word(rng), PEAK_SUM)
+    case.ready(1, 25)
+    for _ in range(2):
+        case.document(peak_document(rng, rng.randint(1, 64), 256))
+        for _ in range(2500):
+            case.document(random_tokens(rng, rng.randint(2, 3), 256, 1))
+    case.drain()
+    case.ready(0)
     case.end()
     return case
 

@@ -35,8 +35,8 @@ module mvs_top_tb;
     localparam int MARK_DECISION_ON  = 4;
     localparam int MARK_DECISION_OFF = 5;
 
-    localparam int SCRIPT_DEPTH  = 8192;
-    localparam int EXPECT_DEPTH  = 2048;
+    localparam int SCRIPT_DEPTH  = 32768;
+    localparam int EXPECT_DEPTH  = 16384;
     localparam int DOCUMENTS     = 65536;
     localparam int EXPECTATIONS  = 4;
 
@@ -46,6 +46,16 @@ module mvs_top_tb;
 
     localparam int RING_SILENCE  = 40;
     localparam int RING_TIMEOUT  = 800;
+
+    // Survivor record wait
+    // The allowance covers the latencies around the lanes' token time
+    // (decision, dispatch, down link, lane pipeline, FINISHED, PULL, MAXIMA and
+    // merge), for which no total is given. Two token times hold them with room.
+    localparam int LANES              = 4;
+    localparam int LANE_TOKEN_CYCLES  = 128;
+    localparam int QUERY_ROW_CYCLES   = 2;
+    localparam int SURVIVOR_ALLOWANCE = 256;
+    localparam int RECORDS_AHEAD      = 3;
 
     localparam logic [7:0] ADDRESS_STATUS = 8'h08;
     localparam logic [1:0] PHASE_SETUP    = 2'd1;
@@ -248,6 +258,7 @@ module mvs_top_tb;
     longint     doc_complete_cycle[DOCUMENTS];
     longint     doc_record_cycle  [DOCUMENTS];
     longint     doc_order         [DOCUMENTS];
+    int         doc_tokens        [DOCUMENTS];
     longint     completions   = '0;
     longint     last_decided  = '0;
     longint     last_survivor = '0;
@@ -272,6 +283,78 @@ module mvs_top_tb;
     int         records_total   = '0;
     int         beats_held      = '0;
 
+    // survivor record wait
+    logic [15:0] survivor_queue [$];
+    longint      lane_free [LANES]    = '{default: '0};
+    int          lane_next            = '0;
+    longint      survivor_due         = -1;
+    longint      survivor_left        = '0;
+    int          records_past_due     = '0;
+    int          records_past_worst   = '0;
+    longint      survivor_late_worst  = -1;
+
+    function automatic bit survivor_expected(input logic [15:0] doc_id);
+        return expected_known[doc_id]
+            && doc_first_epoch[doc_id] == doc_last_epoch[doc_id]
+            && doc_last_epoch[doc_id] == int'(expected_epoch[doc_id])
+            && (expected_record[doc_id][47:32] & (FLAG_PRUNED | FLAG_NO_QUERY)) == 0;
+    endfunction
+
+    // Lanes take survivor tokens in rotation, LANE_TOKEN_CYCLES each, from the
+    // last token on. A lane also holds at a document's end until the set before
+    // it is pulled, which is done before that survivor's record leaves the port.
+    task automatic plan_survivor();
+        logic [15:0] doc_id;
+        longint      start;
+        longint      through;
+
+        doc_id = survivor_queue[0];
+        start  = doc_complete_cycle[doc_id];
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_free[lane] < start) lane_free[lane] = start;
+        end
+        for (int token = 0; token < doc_tokens[doc_id]; token++) begin
+            lane_free[(lane_next + token) % LANES] += LANE_TOKEN_CYCLES;
+        end
+        lane_next = (lane_next + doc_tokens[doc_id]) % LANES;
+
+        through = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_free[lane] < survivor_left) lane_free[lane] = survivor_left;
+            if (lane_free[lane] > through) through = lane_free[lane];
+        end
+        survivor_due     = through + SURVIVOR_ALLOWANCE;
+        records_past_due = 0;
+    endtask
+
+    // Once a survivor record is due, the port and skid registers may still
+    // hold a record each, and one pruned or NO_QUERY record may go ahead of it.
+    task automatic check_survivor_wait(input logic [15:0] doc_id, input bit survivor);
+        logic [15:0] head;
+
+        if (survivor) begin
+            if (survivor_queue.size() == 0 || survivor_queue[0] != doc_id) begin
+                fail($sformatf("survivor record of doc_id %0d, which the bench does not hold as the oldest survivor", doc_id));
+            end
+            void'(survivor_queue.pop_front());
+            if (cycle - (survivor_due - SURVIVOR_ALLOWANCE) > survivor_late_worst) begin
+                survivor_late_worst = cycle - (survivor_due - SURVIVOR_ALLOWANCE);
+            end
+            survivor_left = cycle;
+            survivor_due  = -1;
+            if (survivor_queue.size() != 0) plan_survivor();
+        end else if (survivor_due >= 0 && cycle > survivor_due) begin
+            records_past_due++;
+            if (records_past_due > records_past_worst) records_past_worst = records_past_due;
+            if (records_past_due > RECORDS_AHEAD) begin
+                head = survivor_queue[0];
+                fail($sformatf("survivor record of doc_id %0d (%0d tokens) still waits %0d cycles after its last token: %0d other records left since it was due at cycle %0d, at most %0d may",
+                               head, doc_tokens[head], cycle - doc_complete_cycle[head], records_past_due,
+                               survivor_due, RECORDS_AHEAD));
+            end
+        end
+    endtask
+
     // Stream rules of the document port, replayed on every accepted beat
     task automatic accept_beat(input logic [287:0] beat);
         logic [1:0]  kind;
@@ -282,6 +365,14 @@ module mvs_top_tb;
         last   = beat[270];
         doc_id = beat[286:271];
         accepted_count++;
+
+        // query rows share the down links with entries
+        if (kind == 2'd1) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_free[lane] < cycle) lane_free[lane] = cycle;
+                lane_free[lane] += QUERY_ROW_CYCLES;
+            end
+        end
         if (kind != 2'd0) return;
 
         if (prune_active) begin
@@ -315,9 +406,14 @@ module mvs_top_tb;
             doc_last_epoch[current_doc]     = core_epoch;
             doc_complete_cycle[current_doc] = cycle;
             doc_measured[current_doc]       = decision_active;
+            doc_tokens[current_doc]         = current_tokens;
             in_document = 1'b0;
             skipping    = !last;
             outstanding++;
+            if (survivor_expected(current_doc)) begin
+                survivor_queue.push_back(current_doc);
+                if (survivor_queue.size() == 1) plan_survivor();
+            end
         end
     endtask
 
@@ -359,6 +455,8 @@ module mvs_top_tb;
             if (doc_order[doc_id] < last_survivor) fail($sformatf("survivor record of doc_id %0d overtakes another", doc_id));
             last_survivor = doc_order[doc_id];
         end
+
+        check_survivor_wait(doc_id, (data[47:32] & (FLAG_PRUNED | FLAG_NO_QUERY)) == 0);
 
         doc_received[doc_id]     = 1'b1;
         doc_record_cycle[doc_id] = cycle;
@@ -425,6 +523,11 @@ module mvs_top_tb;
         skipping        = 1'b0;
         outstanding     = 0;
         score_pending   = 1'b0;
+        survivor_queue.delete();
+        for (int lane = 0; lane < LANES; lane++) lane_free[lane] = '0;
+        lane_next       = 0;
+        survivor_due    = -1;
+        survivor_left   = '0;
         #0.001;
         if (doc_ready) fail("doc_ready still high after rst_n fell");
         if (score_valid) fail("score_valid still high after rst_n fell");
@@ -914,6 +1017,10 @@ module mvs_top_tb;
         end
         $display("%0d records checked, %0d documents lost to resets, %0d beats held through a core reset",
                  records_total, lost, beats_held);
+        if (survivor_late_worst >= 0) begin
+            $display("survivor records: worst %0d cycles after the lanes, at most %0d other records after one was due",
+                     survivor_late_worst, records_past_worst);
+        end
 
         if (survivors_first >= 0) begin
             span = doc_record_cycle[survivors_last] - doc_record_cycle[survivors_first];
