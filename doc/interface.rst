@@ -643,7 +643,10 @@ below, or the order is stated to be free.
    * - credit return and entry sent to one lane in the same cycle
      - The credit counter keeps its value.
    * - QUERY row, entry, SWAP and PULL on one down link
-     - Groups are sent whole and one at a time, in an order that is free.
+     - Groups are sent whole and one at a time. Once a QUERY row is sent
+       while an entry waits with a credit, the entry is sent next, so an
+       entry waits behind at most one QUERY row and a QUERY row behind at
+       most one entry ("Bangkok-MVS Specification", Section 4.5).
    * - forwarded packet and response at one node
      - A response waits while a forwarded packet is in progress. A packet
        that arrives while the response is being sent is dropped, which the

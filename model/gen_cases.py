@@ -418,6 +418,18 @@ def case_prune_rate():
     case.document(peak_document(rng, 45, 256))
     for _ in range(6000):
         case.document(random_tokens(rng, 1, 256, 1))
+    case.drain()
+
+    # survivor ahead of query rows back to back
+    standby = int8_matrix(rng, m.QUERY_SLOTS)
+    case.document(peak_document(rng, 45, 256))
+    for _ in range(16):
+        case.query(standby)
+    for _ in range(100):
+        case.document(random_tokens(rng, 1, 256, 1))
+    case.document(peak_document(rng, rng.randint(1, 64), 256))
+    for _ in range(100):
+        case.document(random_tokens(rng, 1, 256, 1))
     case.end()
     return case
 

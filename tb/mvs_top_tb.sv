@@ -51,11 +51,14 @@ module mvs_top_tb;
     // The allowance covers the latencies around the lanes' token time
     // (decision, dispatch, down link, lane pipeline, FINISHED, PULL, MAXIMA and
     // merge), for which no total is given. Two token times hold them with room.
-    localparam int LANES              = 4;
-    localparam int LANE_TOKEN_CYCLES  = 128;
-    localparam int QUERY_ROW_CYCLES   = 2;
-    localparam int SURVIVOR_ALLOWANCE = 256;
-    localparam int RECORDS_AHEAD      = 3;
+    // Once due, a record may still wait one score_ready cycle for each record
+    // ahead of it and one more in which it is loaded into the port register.
+    localparam int LANES                 = 4;
+    localparam int LANE_TOKEN_CYCLES     = 128;
+    localparam int QUERY_ROW_CYCLES      = 2;
+    localparam int SURVIVOR_ALLOWANCE    = 256;
+    localparam int RECORDS_AHEAD         = 3;
+    localparam int SURVIVOR_READY_CYCLES = RECORDS_AHEAD + 1;
 
     localparam logic [7:0] ADDRESS_STATUS = 8'h08;
     localparam logic [1:0] PHASE_SETUP    = 2'd1;
@@ -291,6 +294,8 @@ module mvs_top_tb;
     longint      survivor_left        = '0;
     int          records_past_due     = '0;
     int          records_past_worst   = '0;
+    int          ready_past_due       = '0;
+    int          ready_past_worst     = '0;
     longint      survivor_late_worst  = -1;
 
     function automatic bit survivor_expected(input logic [15:0] doc_id);
@@ -303,6 +308,8 @@ module mvs_top_tb;
     // Lanes take survivor tokens in rotation, LANE_TOKEN_CYCLES each, from the
     // last token on. A lane also holds at a document's end until the set before
     // it is pulled, which is done before that survivor's record leaves the port.
+    // Each token also pays for one query row, the most that an entry waits
+    // behind on the links, so streamed query rows do not move the due point.
     task automatic plan_survivor();
         logic [15:0] doc_id;
         longint      start;
@@ -314,7 +321,7 @@ module mvs_top_tb;
             if (lane_free[lane] < start) lane_free[lane] = start;
         end
         for (int token = 0; token < doc_tokens[doc_id]; token++) begin
-            lane_free[(lane_next + token) % LANES] += LANE_TOKEN_CYCLES;
+            lane_free[(lane_next + token) % LANES] += LANE_TOKEN_CYCLES + QUERY_ROW_CYCLES;
         end
         lane_next = (lane_next + doc_tokens[doc_id]) % LANES;
 
@@ -325,6 +332,7 @@ module mvs_top_tb;
         end
         survivor_due     = through + SURVIVOR_ALLOWANCE;
         records_past_due = 0;
+        ready_past_due   = 0;
     endtask
 
     // Once a survivor record is due, the port and skid registers may still
@@ -355,6 +363,22 @@ module mvs_top_tb;
         end
     endtask
 
+    // Count the score_ready cycles since the record was due as well, because
+    // a host that sends only query rows makes no other record that could pass.
+    task automatic check_survivor_time();
+        logic [15:0] head;
+
+        if (survivor_due < 0 || cycle <= survivor_due || !score_ready) return;
+        ready_past_due++;
+        if (ready_past_due > ready_past_worst) ready_past_worst = ready_past_due;
+        if (ready_past_due > SURVIVOR_READY_CYCLES) begin
+            head = survivor_queue[0];
+            fail($sformatf("survivor record of doc_id %0d (%0d tokens) still waits %0d cycles after its last token: not sent in %0d cycles with score_ready high since it was due at cycle %0d, at most %0d may pass",
+                           head, doc_tokens[head], cycle - doc_complete_cycle[head], ready_past_due,
+                           survivor_due, SURVIVOR_READY_CYCLES));
+        end
+    endtask
+
     // Stream rules of the document port, replayed on every accepted beat
     task automatic accept_beat(input logic [287:0] beat);
         logic [1:0]  kind;
@@ -366,13 +390,6 @@ module mvs_top_tb;
         doc_id = beat[286:271];
         accepted_count++;
 
-        // query rows share the down links with entries
-        if (kind == 2'd1) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (lane_free[lane] < cycle) lane_free[lane] = cycle;
-                lane_free[lane] += QUERY_ROW_CYCLES;
-            end
-        end
         if (kind != 2'd0) return;
 
         if (prune_active) begin
@@ -490,6 +507,7 @@ module mvs_top_tb;
 
             if (doc_valid && doc_ready) accept_beat(doc_data);
             if (score_valid && score_ready) take_record(score_data);
+            check_survivor_time();
         end
 
         // synchronizer view
@@ -528,6 +546,7 @@ module mvs_top_tb;
         lane_next       = 0;
         survivor_due    = -1;
         survivor_left   = '0;
+        ready_past_due  = 0;
         #0.001;
         if (doc_ready) fail("doc_ready still high after rst_n fell");
         if (score_valid) fail("score_valid still high after rst_n fell");
@@ -1018,8 +1037,8 @@ module mvs_top_tb;
         $display("%0d records checked, %0d documents lost to resets, %0d beats held through a core reset",
                  records_total, lost, beats_held);
         if (survivor_late_worst >= 0) begin
-            $display("survivor records: worst %0d cycles after the lanes, at most %0d other records after one was due",
-                     survivor_late_worst, records_past_worst);
+            $display("survivor records: worst %0d cycles after the lanes, at most %0d other records and %0d score_ready cycles after one was due",
+                     survivor_late_worst, records_past_worst, ready_past_worst);
         end
 
         if (survivors_first >= 0) begin
