@@ -191,7 +191,54 @@ the rotate of ``mvs_lane_max.sv`` line 97, ``loop_valid`` stuck at 1 at
 read of ``mvs_lane_decode.sv`` line 119. CI runs the coverage of both levels
 after the mutants of the top, which took 51 s together (lane 24 s, top 27 s).
 
-5 Open
+5 Record order under steady traffic
+===================================
+
+The score port offered pruned and NO_QUERY records always ahead of survivor
+records, and dispatch offered query rows always ahead of entries, so a steady
+stream of either held a survivor for as long as it lasted. Both now take
+turns (commit e444f99). The bench checks the bound of "Bangkok-MVS
+Interface", Section 3.2, and of "Bangkok-MVS Specification", Section 4.5: its
+lane model makes a survivor record due once the lanes have taken its tokens
+(128 cycles and one query row each) plus an allowance of 256 cycles for the
+pipeline and merge latencies, which the documents do not total. After that at
+most three other records may leave before it, and it may stay unsent for at
+most four cycles with ``score_ready`` high. The bench takes at most 12 runs,
+so the cases were added to the ends of ``prune_rate`` and ``backpressure``,
+after their measured parts (commits d84dec8 and 4deda69).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before the turns
+     - After
+   * - ``prune_rate``: a 45-token survivor, then 6,000 one-token pruned
+       documents at one a cycle
+     - fails: the survivor still waits 1,796 cycles after its last token when
+       a fourth record leaves after it was due; unchecked, it left after
+       6,074 cycles
+     - leaves after 1,641 cycles
+   * - ``backpressure``: two survivors among 2,500 pruned documents each,
+       ``score_ready`` high in a quarter of the cycles
+     - fails on the run's first phase already (19,226 cycles)
+     - passes, at most three records after a due point
+   * - ``prune_rate``: a 45-token survivor, then 2,048 query rows back to
+       back
+     - fails (dispatch before e444f99): unsent for 5 ``score_ready`` cycles
+       after it was due, 1,821 cycles after its last token
+     - leaves after 1,640 cycles
+
+With both turns all 17 bench items pass with the figures of Section 3,
+coverage stays at 100% (1,277 lines, 528 branches) and the mutant check
+catches 29 of 30 and 20 of 20. The allowance is the bench's own: the worst
+measured wait past the lanes is 177 cycles, so a later change that adds
+latency to merge or dispatch can fail the check with records still in
+order. The model charges a query row to every survivor token even when none
+is sent, so the check is tight only where the lanes are idle, as in these
+cases, and it does not bound the wait while ``score_ready`` is held low.
+
+6 Open
 ======
 
 The bucket-index survivor remains. Gate-level simulation waits for a routed

@@ -23,11 +23,11 @@ are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Survivor rate, 64-token documents | at most 2,048 cycles | 2,048 | bench workload, d600e09 |
-| Pruning rate, no survivors | at most 1,000 cycles per 1,000 tokens | 1,000 | bench prune_rate, d600e09 |
-| Last token to pruned record | at most 8 cycles | 8 | bench prune_rate, d600e09 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | CI run, 2518674 |
-| Line and branch coverage | 90% / 90% at each level | 100% / 100% at both levels | signoff coverage, 7a5ad8a |
+| Survivor rate, 64-token documents | at most 2,048 cycles | 2,048 | bench workload, 4deda69 |
+| Pruning rate, no survivors | at most 1,000 cycles per 1,000 tokens | 1,000 | bench prune_rate, 4deda69 |
+| Last token to pruned or NO_QUERY record | at most 8 cycles while pruning does not stall, with no survivor record waiting | 8 | bench prune_rate, 4deda69 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | CI run, 4deda69 |
+| Line and branch coverage | 90% / 90% at each level | 100% / 100% at both levels | signoff coverage, top 4deda69, lane 7a5ad8a (lane RTL unchanged since) |
 | Lane cells at synthesis | planned 32,480 from the first synthesis (first estimate 23,000; ceiling 69,000) | 32,474 | signoff size, lane run 10 |
 | `LANE_DIMS` | 16 to 32 | 32, kept for the survivor rate (16 maps to about 20,600 cells and 4,096 cycles) | `runs/synthesis_size.rst` |
 | Top own cells at synthesis | planned 35,130 from the first synthesis (first estimate 15,000; ceiling 45,000) | 35,130 | top run 5, 8056ef4 |
@@ -55,6 +55,11 @@ are in `runs/`.
 The lane and the lane's kit-update ECO are **signed off**. The top and the
 top's kit-update ECO are **not** signed off. No release has been made:
 `make signoff` has not been run end to end from a clean checkout.
+
+Every routed top below was built from the RTL before commit e444f99, which
+changed the top's score port and dispatch (RTL freeze, below). Top repair 2
+and its ECO therefore no longer match the top's RTL, and the top must be laid
+out again and signed off with its ECO. The lane's RTL did not change.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
@@ -209,7 +214,11 @@ a972c0a and 9134ece changed the document port for R26 and R25, with the
 same function: the word to load is chosen beside the pins as a net of its
 own, so that the load enable ends at the port registers, and each window's
 choice reads its own copy of `skid_valid_q` (`runs/closure.rst` Section
-17).
+17). Commit e444f99 changed the top for a failing bench case: a steady
+stream of pruned records held a survivor record in the score port, and one
+of query rows held survivor entries in dispatch, for as long as either
+lasted. Each select now gives the waiting side the next turn once the other
+side has gone (`runs/bench.rst` Section 5).
 The outline that the 54% lane utilization gives is stated in `doc/plan.rst`,
 Section 6.6, and is a goal on `die_area_um2` in both levels' locked limits:
 lane 146.88 x 127.17 um (18,679 um2), die 466.722 x 278.37 um (129,921.4 um2,
