@@ -105,6 +105,8 @@ top run 29    sign-off (29)   -161.6      -2,736    -10.2      0          0     
 lane run 14   repair 4 (28)   +12.8       0         +5.5       -          0       not read   closure.rst
 lane run 14   repair 5 (28)   +12.8       0         +5.5       -          0       not read   closure.rst
 lane run 14   sign-off (30)   +12.8       0         +5.5       0          0       5,017 um2  closure.rst
+lane run 15   route (31)      +21.5       0         -90.2      10         0       not read   closure.rst
+top run 31    GRT (32)        -152.5      -13,645   -79.4      0          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -216,6 +218,13 @@ open; ``levels`` because the lane's report predates a change of
 
 (30) From its worktree: SIGNOFF FAIL on port skew alone (one query register
 66.8 ps early); lock, levels and record did not apply there.
+
+(31) The flow to GDS from the committed files, extracted by the first repair
+round before its changes; its repair was stopped in the first round's route.
+
+(32) The flow's report after the global route's repair, both corners, with
+the unrepaired lane's views; the hold figure is an up link, whose capture
+clock's leaf runs 54 um to its registers.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the

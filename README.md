@@ -60,7 +60,11 @@ top's kit-update ECO are **not** signed off. No release has been made:
 Every routed top below was built from the RTL before commit e444f99, which
 changed the top's score port and dispatch (RTL freeze, below). Top repair 2
 and its ECO therefore no longer match the top's RTL, and the top must be laid
-out again and signed off with its ECO. The lane's RTL did not change.
+out again and signed off with its ECO. The lane's RTL did not change. Lane
+run 15 and top run 31 build both levels again from the committed files with
+the new RTL (`runs/closure.rst` Section 22): the lane routed with 0
+violations, and its repair and the top's route had not finished when this
+was recorded.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
@@ -205,7 +209,10 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   13 with lane run 7, failed: setup -174.1 ps at SS, hold -115.4 ps at FF,
   and -8.4 ps of hold on the lanes' up links into the top's link registers,
   which sign-off of the top times only against the lane's Liberty view.
-  `make signoff` now runs it on the frozen and on the ECO pair.
+  `make signoff` now runs it on the frozen and on the ECO pair. On top run
+  31's global route the top's own timing reads -79.4 ps of hold at FF on an
+  up link, whose capture clock's leaf buffer stands 54 um from its registers
+  (`runs/closure.rst` Section 22).
 * `make signoff` has not been run end to end, and at that pace it does not
   fit the five hours asked. The hand-off views were built from the databases
   of this state (`make handoff`, `make handoff-frozen`), not from a clean
