@@ -224,8 +224,9 @@ proc link_slack {from to} {
     }
     return [get_property [lindex $paths 0] slack]
 }
-set down_links [link_slack [get_cells dn_*_q*] [get_cells u_lane*/dn_*_q*]]
-set up_links   [link_slack [get_cells u_lane*/*up_*] [get_cells up_*_q*]]
+# The link words' registers stand in g_link[N] on their own gated clocks.
+set down_links [link_slack [get_cells {dn_*_q* g_link*.dn_word_q*}] [get_cells u_lane*/dn_*_q*]]
+set up_links   [link_slack [get_cells u_lane*/*up_*] [get_cells {up_*_q* g_link*.up_word_q*}]]
 puts [format "flat_timing %s %s: link %s slack, top to lanes %+.1f ps, lanes to top %+.1f ps" \
     $mode $corner $check $down_links $up_links]
 
