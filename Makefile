@@ -48,18 +48,19 @@ top-synth:
 top-place:
 	scripts/flow_stage.sh mvs_top place
 
-# The routed lane takes four rounds of repair on its extracted parasitics
+# The routed lane takes five rounds of repair on its extracted parasitics
 # (hold, slew, setup), the later ones with a 5 ps hold margin, and the views
-# are written from the last.
+# are written from the last. Each round runs on six threads, pinned, since the
+# detailed route's result depends on the thread count.
 lane-gds:
 	scripts/flow_stage.sh mvs_lane finish
 	$(MAKE) lane-repair
 	flow/mvs_lane/write_views.sh $(LANE_REPAIR)/6_final.odb
 
 lane-repair:
-	ECO_KIT=installed eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_1
+	ECO_KIT=installed ECO_THREADS=6 eco/eco.sh mvs_lane $(LANE_RESULTS)/6_final.odb build/mvs_lane/repair_1
 	for round in 2 3 4 5; do \
-	    ECO_KIT=installed ECO_HOLD_MARGIN=5 eco/eco.sh mvs_lane \
+	    ECO_KIT=installed ECO_HOLD_MARGIN=5 ECO_THREADS=6 eco/eco.sh mvs_lane \
 	        build/mvs_lane/repair_$$((round - 1))/results/asap7/mvs_lane/eco/6_final.odb \
 	        build/mvs_lane/repair_$$round || exit 1; \
 	done

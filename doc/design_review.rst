@@ -165,7 +165,12 @@ is given (``runs/closure.rst``).
      - flat timing of the link paths
      - failed: flat timing of top run 13 with lane run 7 gives link setup
        slack at SS of +47.8 ps to the lanes and +486.5 ps from them, and
-       hold at FF of +82.3 ps and -8.4 ps (``scripts/flat_timing.sh``)
+       hold at FF of +82.3 ps and -8.4 ps (``scripts/flat_timing.sh``);
+       on the new layout before repair (top run 31 with lane run 15, counting
+       the link word registers) setup +328.2 ps to the lanes and +424.1 ps
+       from them, hold +20.4 ps and -35.6 ps, the up links behind capture
+       leaves up to 83 um from their registers (``runs/closure.rst``
+       Section 23)
    * - R15
      - After a core reset alone the source still offers a document token. If
        tokens wait for a new setup, the query and centroid rows behind it can

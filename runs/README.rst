@@ -107,6 +107,8 @@ lane run 14   repair 5 (28)   +12.8       0         +5.5       -          0     
 lane run 14   sign-off (30)   +12.8       0         +5.5       0          0       5,017 um2  closure.rst
 lane run 15   route (31)      +21.5       0         -90.2      10         0       not read   closure.rst
 top run 31    GRT (32)        -152.5      -13,645   -79.4      0          -       not read   closure.rst
+top run 31    route (21)      +8.4        0         -37.4      0          0       not read   closure.rst
+lane run 15   repair 1 (33)   -335.0      -3,379    -4.6       -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -226,6 +228,14 @@ round before its changes; its repair was stopped in the first round's route.
 the unrepaired lane's views; the hold figure is an up link, whose capture
 clock's leaf runs 54 um to its registers.
 
+(33) The first round of ``make lane-repair``, its repair on 4 threads and its
+route resumed at its retry on 6 (``ECO_FROM=route``), by the round's own
+timing after its route (``runs/closure.rst`` Section 23).
+
+Flat timing of top run 31 with lane run 15, both before repair, is in
+``closure.rst`` Section 23: its hold (-88.2 ps at FF) lies inside the
+unrepaired lanes, and the up links read -35.6 ps.
+
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
 specification's uncertainty and derates, router violations after the
@@ -253,4 +263,5 @@ it, before its repair rounds, drawn by the same script from the flow's
 ``mvs_top_run26_small.png`` top run 26 after its first repair round and the
 second round without load splits, drawn the same way from that round's
 GDS, as is ``mvs_top_run29_small.png``, top run 29 after its two repair
-rounds.
+rounds. ``mvs_top_run31_small.png`` is top run 31 as the flow routed it,
+before repair, drawn from the flow's ``6_final.gds``.
