@@ -169,8 +169,9 @@ is given (``runs/closure.rst``).
        on the new layout before repair (top run 31 with lane run 15, counting
        the link word registers) setup +328.2 ps to the lanes and +424.1 ps
        from them, hold +20.4 ps and -35.6 ps, the up links behind capture
-       leaves up to 83 um from their registers (``runs/closure.rst``
-       Section 23)
+       leaves up to 83 um from their registers, and -86.3 ps on the up links
+       after the top's clock round, whose far-sink buffers hang at the end
+       of those leaf wires (``runs/closure.rst`` Section 23)
    * - R15
      - After a core reset alone the source still offers a document token. If
        tokens wait for a new setup, the query and centroid rows behind it can

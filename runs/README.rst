@@ -108,6 +108,7 @@ lane run 14   sign-off (30)   +12.8       0         +5.5       0          0     
 lane run 15   route (31)      +21.5       0         -90.2      10         0       not read   closure.rst
 top run 31    GRT (32)        -152.5      -13,645   -79.4      0          -       not read   closure.rst
 top run 31    route (21)      +8.4        0         -37.4      0          0       not read   closure.rst
+top run 31    repair 1 (34)   +7.9        0         -85.7      -          0       not read   closure.rst
 lane run 15   repair 1 (33)   -335.0      -3,379    -4.6       -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
@@ -232,9 +233,14 @@ clock's leaf runs 54 um to its registers.
 route resumed at its retry on 6 (``ECO_FROM=route``), by the round's own
 timing after its route (``runs/closure.rst`` Section 23).
 
-Flat timing of top run 31 with lane run 15, both before repair, is in
+(34) The clock round of ``make top-repair``, by the second round's own
+timing before its changes (``runs/closure.rst`` Section 23); the hold figure
+is an up link whose far-sink buffer hangs at the end of its old leaf wire.
+
+Flat timing of top run 31 with lane run 15 before repair is in
 ``closure.rst`` Section 23: its hold (-88.2 ps at FF) lies inside the
-unrepaired lanes, and the up links read -35.6 ps.
+unrepaired lanes, and the up links read -35.6 ps before the top's clock
+round and -86.3 ps after it.
 
 Sign-off rows are the whole ``signoff run`` of the routed level
 (``signoff.rst``): worst setup at SS and hold at FF over both modes, with the
