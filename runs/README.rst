@@ -113,6 +113,9 @@ lane run 15   repair 1 (33)   -335.0      -3,379    -4.6       -          0     
 top run 31    repair 1b (35)  +8.0        0         -38.6      -          0       not read   closure.rst
 lane run 15   repair 2 (36)   -132.0      -144      +4.8       -          1       not read   closure.rst
 lane run 15   repair 3 (36)   +15.2       0         +6.1       -          0       not read   closure.rst
+lane run 17   route (21)      +20.4       0         -91.3      10         0       not read   closure.rst
+top run 33    GRT (37)        -153.9      -11,158   not read   0          -       not read   closure.rst
+top run 33    route (21)      -36.0       -808      -46.1      0          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -249,6 +252,13 @@ of link 3's far clusters.
 at its route (``ECO_FROM=route``), on 6 threads, by each round's own timing
 after its route (``runs/closure.rst`` Section 24).
 
+(37) The flow's report after the global route's repair, both corners, with
+lane run 17's unrepaired views (``runs/closure.rst`` Section 25).
+
+Lane run 17 and top run 33 build both levels again from the committed files
+at 14dba47, after the build folder with lane run 15 and top run 31 was lost
+before their repair rounds ended (``closure.rst`` Section 25).
+
 Flat timing of top run 31 with lane run 15 before repair is in
 ``closure.rst`` Section 23: its hold (-88.2 ps at FF) lies inside the
 unrepaired lanes, and the up links read -35.6 ps before the top's clock
@@ -285,4 +295,6 @@ it, before its repair rounds, drawn by the same script from the flow's
 second round without load splits, drawn the same way from that round's
 GDS, as is ``mvs_top_run29_small.png``, top run 29 after its two repair
 rounds. ``mvs_top_run31_small.png`` is top run 31 as the flow routed it,
-before repair, drawn from the flow's ``6_final.gds``.
+before repair, drawn from the flow's ``6_final.gds``, as are
+``mvs_top_run33_small.png`` (top run 33) and ``mvs_lane_run17_small.png``
+(lane run 17).

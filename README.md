@@ -70,9 +70,15 @@ up links into the top. After the top's clock round at 2c023be, whose
 far-sink buffers are fed from the level of their branch that matches its
 other registers, and the lane's third repair round, flat timing meets setup
 (+8.0 ps at SS) and reads -5.7 ps on the up links and -38.6 ps of hold at FF
-on a scan path of the top. The top's hold repair round and the lane's rounds
-4 and 5 were running when this was recorded, so neither level of the new RTL
-is signed off.
+on a scan path of the top. The build folder with both was lost before the
+top's hold repair round and the lane's rounds 4 and 5 ended. Lane run 17 and
+top run 33 build both levels again from the committed files at 14dba47
+(`runs/closure.rst` Section 25): both routed with 0 violations, but the same
+files gave a different lane (hold -91.3 ps at FF before repair, against
+-90.2 ps on lane run 15), and top run 33 with its views misses setup before
+repair (-36.0 ps at SS on 43 endpoints, behind a dispatch net of 100 fF) and
+reads hold -46.1 ps at FF. Their repair rounds were running when this was
+recorded, so neither level of the new RTL is signed off.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
@@ -212,6 +218,10 @@ Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
   SS (lane run 13: the same register, 65.4 ps), alone on its port subtree's
   leaf while its neighbours hang on the row clock gate's tree; its first
   repair round took 254 minutes after six DRT-1231 retries.
+* The lane flow does not repeat on a pinned thread count: lane runs 15, 16
+  and 17, the same committed files on 8 threads, read hold -90.2, -90.3 and
+  -91.3 ps at FF before repair, on 1,291, 1,254 and 1,291 endpoints
+  (`runs/closure.rst` Section 25). Where they part was not traced.
 * Flat timing across the hierarchy has not been run on a fully repaired
   pair nor on the ECO pair. On the new layout, top run 31 after the clock
   round of `make top-repair` with lane run 15 after its third repair round,
