@@ -116,6 +116,7 @@ lane run 15   repair 3 (36)   +15.2       0         +6.1       -          0     
 lane run 17   route (21)      +20.4       0         -91.3      10         0       not read   closure.rst
 top run 33    GRT (37)        -153.9      -11,158   not read   0          -       not read   closure.rst
 top run 33    route (21)      -36.0       -808      -46.1      0          0       not read   closure.rst
+top run 33    repair 1 (38)   -42.1       -1,088    -24.1      -          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -254,6 +255,9 @@ after its route (``runs/closure.rst`` Section 24).
 
 (37) The flow's report after the global route's repair, both corners, with
 lane run 17's unrepaired views (``runs/closure.rst`` Section 25).
+
+(38) The clock round of ``make top-repair`` at 14dba47, by the round's own
+timing after its route (``runs/closure.rst`` Section 25).
 
 Lane run 17 and top run 33 build both levels again from the committed files
 at 14dba47, after the build folder with lane run 15 and top run 31 was lost

@@ -77,8 +77,11 @@ top run 33 build both levels again from the committed files at 14dba47
 files gave a different lane (hold -91.3 ps at FF before repair, against
 -90.2 ps on lane run 15), and top run 33 with its views misses setup before
 repair (-36.0 ps at SS on 43 endpoints, behind a dispatch net of 100 fF) and
-reads hold -46.1 ps at FF. Their repair rounds were running when this was
-recorded, so neither level of the new RTL is signed off.
+reads hold -46.1 ps at FF. After the top's clock round it reads setup
+-42.1 ps at SS, hold -24.1 ps at FF, and the up links +1.6 ps or more at FF
+against the lane's unrepaired view. The top's second round and the lane's
+first were running when this was recorded, so neither level of the new RTL
+is signed off.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
