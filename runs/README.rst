@@ -117,6 +117,8 @@ lane run 17   route (21)      +20.4       0         -91.3      10         0     
 top run 33    GRT (37)        -153.9      -11,158   not read   0          -       not read   closure.rst
 top run 33    route (21)      -36.0       -808      -46.1      0          0       not read   closure.rst
 top run 33    repair 1 (38)   -42.1       -1,088    -24.1      -          0       not read   closure.rst
+lane run 18   route (21)      +17.4       0         -89.8      10         0       not read   closure.rst
+top run 34    GRT (39)        -187.8      -13,124   not read   0          -       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -259,9 +261,16 @@ lane run 17's unrepaired views (``runs/closure.rst`` Section 25).
 (38) The clock round of ``make top-repair`` at 14dba47, by the round's own
 timing after its route (``runs/closure.rst`` Section 25).
 
+(39) The flow's report after the global route's repair, both corners, with
+the views of lane run 18's clock-tree stage (``runs/closure.rst`` Section
+26).
+
 Lane run 17 and top run 33 build both levels again from the committed files
 at 14dba47, after the build folder with lane run 15 and top run 31 was lost
-before their repair rounds ended (``closure.rst`` Section 25).
+before their repair rounds ended (``closure.rst`` Section 25). Lane run 18
+and top run 34 build them again at f39d3ba, after that folder was lost as
+well; the top started on the views of the lane's clock-tree stage
+(``closure.rst`` Section 26).
 
 Flat timing of top run 31 with lane run 15 before repair is in
 ``closure.rst`` Section 23: its hold (-88.2 ps at FF) lies inside the

@@ -39,12 +39,12 @@ are in `runs/`.
 | Four-state reset | no control output unknown after reset | 0 unknown at both levels | `scripts/reset_check.sh`, 981ab41 |
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
-| Top global route | no overflow | 0 (top runs 20 and 21, with the document port at the spine, and 23g, with the skid blocks beside the pins, overflowed and were stopped) | top runs 10 to 19b, 22 and 23h |
-| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths; top repair 1: -127.4 ps on 175); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints) | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220) |
-| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3) (top repair 1: -49.3 ps on 193); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out) | as above |
+| Top global route | no overflow | 0 | top run 22 (top repair 2), 5487220; top run 34, f39d3ba |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints) | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220) |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out) | as above |
 | Flat timing across the hierarchy (`scripts/flat_timing.sh`) | no negative slack in both modes, setup at SS and hold at FF, top with its four lanes | on the new layout, top run 31 after the clock round of `make top-repair` with lane run 15 after its third repair round: setup +8.0 ps at SS, hold -38.6 ps at FF on a scan path of the top, up links -5.7 ps at FF, down links +32.9 ps; before, with the far-sink buffers at the end of their leaf wires, up links -86.3 ps, and -35.6 ps before any round; not yet run on a fully repaired pair nor on the ECO pair; earlier, top run 13 with lane run 7: setup -174.1 ps, hold -115.4 ps | flat timing at 2c023be, `runs/closure.rst` Sections 23 and 24 |
-| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 68.8 ps on 6 of 665 at SS, 41.9 ps at FF (three south skid registers in the spine at +65 ps, four middle skid registers at -48 ps; top repair 1: 231.7 ps on 19); ECO 64.2 ps | signoff clocks, as above |
-| Clock slew | at most 60 ps | lane passes; top 32.9 ps at TT (top repair 1: 116.4 ps on 24 pins); ECO 34.6 ps | signoff clocks, as above |
+| Port-register skew | at most 45.45 ps | lane 40.2 ps; top 68.8 ps on 6 of 665 at SS, 41.9 ps at FF (three south skid registers in the spine at +65 ps, four middle skid registers at -48 ps); ECO 64.2 ps | signoff clocks, as above |
+| Clock slew | at most 60 ps | lane passes; top 32.9 ps at TT; ECO 34.6 ps | signoff clocks, as above |
 | Router violations | none | lane 0; top 0, LVS clean; both ECOs 0 | as above |
 | Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top repair 2 |
 | Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached (-141.8 ps on the installed kit, -173.5 ps on the updated one before the ECO's repair) | `runs/eco.rst` Sections 11, 12 and 15 |
@@ -57,31 +57,19 @@ The lane and the lane's kit-update ECO are **signed off**. The top and the
 top's kit-update ECO are **not** signed off. No release has been made:
 `make signoff` has not been run end to end from a clean checkout.
 
-Every routed top below was built from the RTL before commit e444f99, which
-changed the top's score port and dispatch (RTL freeze, below). Top repair 2
-and its ECO therefore no longer match the top's RTL, and the top must be laid
-out again and signed off with its ECO. The lane's RTL did not change. Lane
-run 15 and top run 31 build both levels again from the committed files with
-the new RTL (`runs/closure.rst` Sections 22 to 24). Both routed with 0
-violations. Before repair, top run 31 meets setup (+8.4 ps at SS) and reads
-hold -37.4 ps at FF, by its repair's own timing, and flat timing of the two
-unrepaired levels reads hold -88.2 ps inside the lanes and -35.6 ps on the
-up links into the top. After the top's clock round at 2c023be, whose
-far-sink buffers are fed from the level of their branch that matches its
-other registers, and the lane's third repair round, flat timing meets setup
-(+8.0 ps at SS) and reads -5.7 ps on the up links and -38.6 ps of hold at FF
-on a scan path of the top. The build folder with both was lost before the
-top's hold repair round and the lane's rounds 4 and 5 ended. Lane run 17 and
-top run 33 build both levels again from the committed files at 14dba47
-(`runs/closure.rst` Section 25): both routed with 0 violations, but the same
-files gave a different lane (hold -91.3 ps at FF before repair, against
--90.2 ps on lane run 15), and top run 33 with its views misses setup before
-repair (-36.0 ps at SS on 43 endpoints, behind a dispatch net of 100 fF) and
-reads hold -46.1 ps at FF. After the top's clock round it reads setup
--42.1 ps at SS, hold -24.1 ps at FF, and the up links +1.6 ps or more at FF
-against the lane's unrepaired view. The top's second round and the lane's
-first were running when this was recorded, so neither level of the new RTL
-is signed off.
+**The delivered top carries a known defect.** The top in sign-off and in the
+hand-off views is top repair 2 (top run 22 after the two rounds of `make
+top-repair`, inputs at commit 5487220) with its kit-update ECO; it is the
+last top laid out, repaired and put through `signoff run`. Its RTL is the
+one before commit e444f99, so its record select in `mvs_score_out` offers
+pruned and NO_QUERY records ahead of a waiting survivor record, and its
+dispatch gives query rows the same priority over survivor entries on the
+lane links. A survivor record is then held for as long as pruned traffic
+lasts, against the bound of Interface Section 3.2 (one pruned or NO_QUERY
+record at most ahead of it): in the bench's `prune_rate` case, a survivor
+behind 6,000 one-token pruned documents left 6,074 cycles after its last
+token (`runs/bench.rst` Section 5). The RTL at the head passes that case and
+`backpressure`'s; no routed and signed-off top carries it yet.
 
 The lane is lane run 10 after five rounds of the routed repair (`make
 lane-repair`, `runs/eco.rst` Section 10). Its whole `signoff run
@@ -89,161 +77,73 @@ signoff/mvs_lane.toml --record` said SIGNOFF PASS with 28 checks passed:
 setup +18.6 ps at SS, hold +5.5 ps at FF, router, DRC and LVS clean, IR
 0.49%, port skew 40.2 ps. Its ECO (`make eco-lane`) swapped the 82 banned
 instances and signed off with 29 checks (setup +11.2 ps, hold +4.8 ps,
-`runs/eco.rst` Section 12).
+`runs/eco.rst` Section 12). The lane's RTL has not changed since. The
+committed lane flow does not rebuild that lane: from a clean start it fails
+port skew alone (lane run 14, one query register 66.8 ps early at SS), and
+it gives a different lane on each run at the same thread count (lane runs 15
+to 18, `runs/closure.rst` Sections 25 and 26).
 
-The committed lane flow from a clean start (lane run 13, `runs/closure.rst`
-Section 12) routes with 0 violations, and after its repair rounds it stands
-at setup +14.0 ps and hold +6.2 ps by the repair's own timing. Its `signoff
-run` after three rounds said SIGNOFF FAIL on 6 slew and 3 capacitance pins
-and one port register 65 ps early. The repair's slew step now buffers weak
-drivers and repeats the wire to each split buffer; a sixth round with it
-left 1 slew pin (800.6 ps at a split buffer whose 28.6 um connection was
-routed 333 um round the link strip). The lane in sign-off is therefore not
-rebuilt from committed files alone.
+Top repair 2's whole `signoff run signoff/mvs_top.toml --record` passed 26
+checks, including routing, DRC, LVS, grid, IR (VDD 1.21%, VSS 1.51%),
+equivalence, the bench of its own RTL and the clock slew (32.9 ps), and
+failed setup (-141.8 ps at SS), hold (-23.3 ps at FF, -30.7 ps at SS), port
+skew (68.8 ps) and 2 slew pins (`runs/closure.rst` Section 16). Its ECO
+(`make eco-top`, `runs/eco.rst` Section 15) found no banned cell to swap and
+passed 27 checks; setup (-172.4 ps at SS), hold (-18.4 ps at FF, document
+port inputs only) and port skew (64.2 ps) fail.
 
-The top is top repair 2 (`runs/closure.rst` Section 16): top run 22 after
-the two rounds of `make top-repair`. The clock round lays the port groups'
-feeds around the lanes, hangs late leaves of a group earlier, gives
-registers far from their clock driver a buffer of their own and aims the
-groups again; the repair round aims them on extracted parasitics and repairs
-slew, setup and hold. Its whole `signoff run signoff/mvs_top.toml --record`
-passed 26 checks, including routing, DRC, LVS, grid, IR (VDD 1.21%, VSS
-1.51%), equivalence, the bench and the clock slew (32.9 ps), and said SIGNOFF
-FAIL on a pending row with nothing left under it; with that row removed the
-clocks check reads OPEN. Setup (-141.8 ps at SS), hold (-23.3 ps at FF,
--30.7 ps at SS), port skew (68.8 ps) and 2 slew pins stay open. The top's
-ECO (`make eco-top`, `runs/eco.rst` Section 15) found no banned cell to
-swap, repaired on the updated kit and routed 780 nets with 0 violations. Its
-whole `signoff run signoff/mvs_top_eco.toml --record` passed 27 checks
-(`[frozen]`, levels, routing, DRC, LVS, IR at 1.22% and 1.53%, no banned
-instance left, clock slew and pin slew) and said SIGNOFF FAIL on two pending
-rows with nothing left under them, which were removed; setup (-172.4 ps at
-SS), hold (-18.4 ps at FF, document port inputs only) and port skew (64.2
-ps) stay open.
-
-Since top repair 2 the top's RTL and flow changed at the document port
-(`runs/closure.rst` Section 17): the word to load is chosen beside the pins
-as a net of its own, so that the load enable ends at the port registers,
-each window reads its own copy of `skid_valid_q`, the skid windows are aimed
-30 ps early, the tree stage legalizes within 60 um, and the tree hooks follow
-inputs 6 gates deep to the port registers. With the word chosen beside the
-pins the port registers' worst setup slack at placement is +9.7 ps (top run
-23, ideal clocks) against -23.6 ps on the placement that top repair 2
-carries. Skid registers in compact blocks beside the pins put every port
-register within -29.9 to +19.2 ps of the mean at the tree stage (top run
-23g), but global routing overflowed in the west corners, so the blocks are
-off. Top repair 2 was built before these changes. The committed top flow
-from synthesis at b077d62 (top run 23h), repaired by `make top-repair`,
-signed off at setup -96.8 ps at SS on 154 endpoints, better than top repair
-2, but with hold -32.6 ps at FF, port skew 66.7 ps and 20 slew pins, all
-worse, so the top in sign-off stays top repair 2 (`runs/closure.rst`
-Section 19). Its worst input paths ran into the ready logic 60 um east of
-the document channel's mouth; that logic and the registers it feeds are now
-placed at the mouth, and `hold_q` is clocked late with them. With that, top
-run 24 met setup at its tree stage (+0.8 ps, placement parasitics) and
-routed with 0 violations, and before repair it read setup -32.0 ps at SS
-(extracted, 50 endpoints, against -73.8 ps on 124 for top run 23h), and
--22.8 ps on 26 after the first repair round; its second round lost that
-again (-113.6 ps on 111, by the round's own timing, on a middle-window input
-through a buffer that top run 26 takes out), and no `signoff run` was made
-on it. Taking the buffers
-off every document input after global placement (top run 25) made the
-north margin's global route fail to converge; only the channel's inputs
-lose theirs now, and with that top run 26, the committed flow at 5e81468,
-met setup at its tree stage (+30.3 ps) and routed with 0 violations.
-Repaired by `make top-repair`, whose clock round now trims each port group
-on its extracted bias (every group within 2 ps of the offset that it predicted, after the round's
-route), it signed off at setup -105.2 ps at SS on 114 endpoints (-2.79 ns in
-all; top repair 2: -141.8 ps, -9.95 ns), but with `doc_ready` 6.0 ps late,
-port skew 70.9 ps on 63 registers and five document inputs without a
-buffer, so the top in sign-off stays top repair 2 (`runs/closure.rst`
-Section 20). The five inputs now get their port buffer back at the channel's
-mouth, and the repair's second round no longer splits loads, whose one
-split put a BUFx2 on 34.8 fF behind `score_ready`: run again that way on
-top run 26, the round kept the first round's setup, and a sign-off run
-limited to slack, clocks and electrical read -57.2 ps at SS on 112
-endpoints, port skew 60.6 ps and one slew pin at 321.0 ps.
-
-Top run 29, the committed flow at dfb0ae0 from synthesis, routed with 0
-violations and gives every input a buffer (`port_buffers` passes). Its
-repair ran at 7ffa44f to 5183837: the clock round keeps the leaves of the
-registers clocked late on purpose, aims each port group by most of its
-registers and the score port's groups 25 ps late, the hold repair keeps 40
-ps of setup on the paths that it buffers, and the inputs left out of hold
-repair get delay cells in place of their buffers. Its whole `signoff run`
-(`runs/closure.rst` Section 21) said SIGNOFF FAIL: hold -10.2 ps at FF on 9
-endpoints (SS met), the best of any routed top, and by an analysis
-session `score_ready` and `doc_ready` now have +21.8 and +58.2 ps, but setup -161.6 ps at SS on 107
-endpoints (-2.74 ns), 20 slew pins and one capacitance pin, all behind one
-delay cell that the step put on a repeater added in the same round and
-priced without wire (since mended, 9af52ae, not yet run), and port skew
-61.7 ps on `skid_enable_north_q`, a late register that the first round's
-group trims left 78 to 96 ps after the mean. Top repair 2 stays the top in
-sign-off.
-
-The committed lane flow from a clean start (lane run 14, after its five
-repair rounds) passed 26 groups of its whole `signoff run` and failed only
-port skew: one query register, alone on its port subtree's leaf, 66.8 ps
-early at SS (`runs/closure.rst` Section 21). The lane's repair has no clock
-step to mend it.
+The RTL at the head has no finished layout. Its latest build from the
+committed files, lane run 18 and top run 34 at f39d3ba (`runs/closure.rst`
+Section 26), started the top on the views of the lane's clock-tree stage so
+that the two levels ran side by side. Lane run 18 routed with 0 violations
+and reads, before repair, setup +17.4 ps at SS and hold -89.8 ps at FF on
+1,265 endpoints; its first repair round was routing when this was recorded.
+Top run 34's global route has no overflow, and the flow's report after it
+reads setup -187.8 ps at SS (TNS -13.12 ns), worst a score-table write path
+into a score bank behind a buffer that drives 65.4 fF; its detailed route
+was running when this was recorded. So neither level of the RTL at the head
+is repaired or signed off, and flat timing has not run on a repaired pair.
+Earlier builds of that RTL (top runs 31 and 33, `runs/closure.rst` Sections
+22 to 25) routed with 0 violations and were lost with their build folders
+before their repair rounds ended.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
-* Top setup, -141.8 ps at SS (-172.4 ps after the kit update): the document
-  port's load enable runs 330 um out to the input muxes that the placer puts
-  beside the west pins, and back. Moving each port bit to the spine met
-  setup at placement but overflowed global routing at the north-west lane's
-  corner (top runs 20 and 21, `DOC_PORT_AT_SPINE`). The RTL now chooses the
-  word beside the pins without the enable: top run 23h signed off at -96.8
-  ps with it, and top run 26, with the ready logic at the channel's mouth,
-  at -105.2 ps (above), on `score_ready`'s load enable, whose wires
-  detour from the channel's mouth to x = 233 um and back. With the score
-  port's groups aimed late, top run 29 has +21.8 ps there (analysis
-  session), and its misses
-  are one delay cell on a new repeater (-161.6 ps, since mended) and the
-  document port's load enable from `port_q[257]` (-40.5 ps on 83
-  endpoints), whose last buffer drives 111 loads.
+* The delivered top carries the record select before e444f99 (above).
+* Top setup, -141.8 ps at SS on 268 endpoints (-172.4 ps after the kit
+  update): the document port's load enable runs 330 um from the dispatch
+  logic out to the input muxes beside the west pins and back. The committed
+  flow chooses the word beside the pins and places the ready logic at the
+  channel's mouth; routed and repaired at earlier RTL, it signed off at
+  -96.8 ps (top run 23h), -105.2 ps (top run 26) and -161.6 ps (top run 29),
+  each failing on other items (`runs/closure.rst` Sections 19 to 21).
 * Top hold, -23.3 ps at FF on 22 endpoints (-18.4 ps on 16 after the ECO):
-  document port inputs, whose hold buffers the full west windows cannot
-  hold, and one scan path left at the repair round's bound. Buffers placed
-  by the ECO were legalized up to 130 um away and missed setup by 863 ps, so
-  both repairs leave these inputs out. Top run 29, whose repair gives those
-  inputs delay cells in their buffers' places, reads -10.2 ps on 9.
-* Top port skew, 68.8 ps at SS on 6 of 665 port registers: three south skid
-  registers in the spine on their own 280 um feed from the south gate (+65
-  ps), and four middle skid registers at -48 ps, since the trims aim a
-  group's mean, not its range. Top run 29: 61.7 ps on 21 registers, worst a
-  register clocked late on purpose that its group's trims carried along.
+  document port inputs, which both repairs leave out since their hold
+  buffers were legalized up to 130 um from the full west windows, and one
+  scan path left at the repair round's bound of 2% of the instances.
+* Top port skew, 68.8 ps at SS on 6 of 665 port registers (64.2 ps after
+  the ECO): three south skid registers on their own 280 um feed (+65 ps) and
+  four middle skid registers at -48 ps.
 * Two slew pins on the frozen top (337.1 ps at SS), none after the ECO.
-* The committed lane flow from a clean start does not reach SIGNOFF PASS:
-  lane run 14, after its five repair rounds (`runs/closure.rst` Sections 18
-  and 21), fails port skew alone, `u_qbuf/query_row[17]` 66.8 ps early at
-  SS (lane run 13: the same register, 65.4 ps), alone on its port subtree's
-  leaf while its neighbours hang on the row clock gate's tree; its first
-  repair round took 254 minutes after six DRT-1231 retries.
-* The lane flow does not repeat on a pinned thread count: lane runs 15, 16
-  and 17, the same committed files on 8 threads, read hold -90.2, -90.3 and
-  -91.3 ps at FF before repair, on 1,291, 1,254 and 1,291 endpoints
-  (`runs/closure.rst` Section 25). Where they part was not traced.
-* Flat timing across the hierarchy has not been run on a fully repaired
-  pair nor on the ECO pair. On the new layout, top run 31 after the clock
-  round of `make top-repair` with lane run 15 after its third repair round,
-  it reads setup +8.0 ps at SS, hold -38.6 ps at FF on a scan path of the
-  top between two of link 3's far clusters, and -5.7 ps on
-  the up links into the top's link word registers, which sign-off of the top
-  times only against the lane's Liberty view. There the tree builder left
-  five leaves of the up-link gates 57 to 83 um from their registers, beyond
-  score banks 2 and 3; the clock round gives each cluster a buffer fed from
-  the level of its branch that matches the branch's other registers, and
-  keeps the incremental route of the new feeds, which crosses the SRAMs on
-  M5 and M6 (`runs/closure.rst` Sections 23 and 24). The step picks each
-  cluster's level on its own, so two clusters that a scan chain joins stand
-  49 ps apart at SS. `make signoff` runs flat timing on the frozen and on
-  the ECO pair.
-* `make signoff` has not been run end to end, and at that pace it does not
-  fit the five hours asked. The hand-off views were built from the databases
-  of this state (`make handoff`, `make handoff-frozen`), not from a clean
-  run.
+* The committed lane flow from a clean start fails port skew (lane run 14,
+  `u_qbuf/query_row[17]` 66.8 ps early at SS, alone on its port subtree's
+  leaf); the lane's repair has no clock step to mend it.
+* The lane flow does not repeat at a pinned thread count (lane runs 15 to
+  18). Where the runs part was not traced.
+* Flat timing across the hierarchy (`scripts/flat_timing.sh`) has not
+  run on a fully repaired pair nor on the ECO pair. Its latest run, top run
+  31 after the clock round of `make top-repair` with lane run 15 after its
+  third repair round (2c023be), read setup +8.0 ps at SS, hold -38.6 ps at
+  FF on a scan path of the top between two of link 3's far clusters, and
+  -5.7 ps on the up links into the top, which the top's sign-off times only
+  against the lane's Liberty view (`runs/closure.rst` Section 24). The clock
+  round picks each far cluster's level on its own, so two clusters that a
+  scan chain joins stood 49 ps apart at SS. `make signoff` runs flat timing
+  on the frozen and on the ECO pair.
+* `make signoff` has not been run end to end and, at the pace of the runs
+  above, does not fit the five hours asked. The hand-off views were built
+  from the databases of top repair 2 and its ECO (`make handoff`, `make
+  handoff-frozen`), not from a clean run.
 * One mutant survives, which Verilator cannot show (`runs/bench.rst`).
 
 ## RTL freeze
@@ -292,6 +192,10 @@ a goal of at most 129,922 um2).
 | `make bench` | the twelve bench runs at both levels |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make early` | `signoff run --early` on both levels |
+
+The scripts in `scripts/analysis/` are the analysis sessions that the run
+records (`runs/closure.rst`) quote. They are outside the build and CI, and
+the record that quotes one names the run that its session read.
 
 The documents are in `doc/`: the specification (`plan.rst`), the ports,
 registers and beats (`interface.rst`), the integration notes and the design
