@@ -119,6 +119,7 @@ top run 33    route (21)      -36.0       -808      -46.1      0          0     
 top run 33    repair 1 (38)   -42.1       -1,088    -24.1      -          0       not read   closure.rst
 lane run 18   route (21)      +17.4       0         -89.8      10         0       not read   closure.rst
 top run 34    GRT (39)        -187.8      -13,124   not read   0          -       not read   closure.rst
+top run 34    route (40)      -29.5       -56       -49.9      0          0       not read   closure.rst
 ============  ==============  ==========  ========  =========  =========  ======  =========  ==================
 
 (1) Overflowed places in the congestion report after 15 of the 30
@@ -264,6 +265,11 @@ timing after its route (``runs/closure.rst`` Section 25).
 (39) The flow's report after the global route's repair, both corners, with
 the views of lane run 18's clock-tree stage (``runs/closure.rst`` Section
 26).
+
+(40) As (21), with lane run 18's routed views. The route lays six top nets
+over lane run 18's own wires inside the lanes' north edges, since the
+clock-tree stage's abstract that it was routed on stops 0.247 um short of
+them (``runs/closure.rst`` Section 26).
 
 Lane run 17 and top run 33 build both levels again from the committed files
 at 14dba47, after the build folder with lane run 15 and top run 31 was lost

@@ -40,12 +40,12 @@ are in `runs/`.
 | SLVT share | at most 35% per level | lane 0.7%, top 0.0% in the final databases | `scripts/slvt_share.tcl`, lane run 10, top run 13 |
 | Lane global route | no overflow | 13 single edges, left to the detailed router | lane run 10 |
 | Top global route | no overflow | 0 | top run 22 (top repair 2), 5487220; top run 34, f39d3ba |
-| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints) | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220) |
-| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out) | as above |
+| Setup at SS, 909 ps | no negative slack | lane +18.6 ps; top -141.8 ps (268 endpoints, the document port's load-enable paths); after the kit-update ECO lane +11.2 ps, top -172.4 ps (264 endpoints); the RTL at the head, not repaired: top run 34 -29.5 ps (6 endpoints), lane run 18 +17.4 ps | signoff, lane run 10 after five repair rounds, top repair 2 and its ECO (5487220); the repair's own timing, top run 34 and lane run 18 (f39d3ba) |
+| Hold | no negative slack at any corner | lane +5.5 ps at FF; top -23.3 ps at FF (22 endpoints, 21 of them document port inputs) and -30.7 ps at SS (3); after the ECO lane +4.8 ps, top -18.4 ps at FF (16 endpoints, all document port inputs, which its hold repair leaves out); the RTL at the head, not repaired: top run 34 -49.9 ps at FF (264 endpoints), lane run 18 -89.8 ps (1,265) | as above |
 | Flat timing across the hierarchy (`scripts/flat_timing.sh`) | no negative slack in both modes, setup at SS and hold at FF, top with its four lanes | on the new layout, top run 31 after the clock round of `make top-repair` with lane run 15 after its third repair round: setup +8.0 ps at SS, hold -38.6 ps at FF on a scan path of the top, up links -5.7 ps at FF, down links +32.9 ps; before, with the far-sink buffers at the end of their leaf wires, up links -86.3 ps, and -35.6 ps before any round; not yet run on a fully repaired pair nor on the ECO pair; earlier, top run 13 with lane run 7: setup -174.1 ps, hold -115.4 ps | flat timing at 2c023be, `runs/closure.rst` Sections 23 and 24 |
 | Port-register skew | at most 45.45 ps | lane 40.2 ps; top 68.8 ps on 6 of 665 at SS, 41.9 ps at FF (three south skid registers in the spine at +65 ps, four middle skid registers at -48 ps); ECO 64.2 ps | signoff clocks, as above |
 | Clock slew | at most 60 ps | lane passes; top 32.9 ps at TT; ECO 34.6 ps | signoff clocks, as above |
-| Router violations | none | lane 0; top 0, LVS clean; both ECOs 0 | as above |
+| Router violations | none | lane 0; top 0, LVS clean; both ECOs 0; top run 34 0 by its router, but six of its nets lie over lane run 18's wires inside the lanes' edges | as above; top run 34, `scripts/analysis/lane_edge_wires.py` |
 | Static IR drop | lane 0.5%, top 2%, sum 2.5% | lane 0.49% (VDD); top VDD 1.21%, VSS 1.51%; sum 1.70% and 1.95% | signoff ir, lane run 10 repaired, top repair 2 |
 | Kit update, M1 to M5 +12% C | margin of about 30 ps (lane) and 40 ps (top) before the ECO | lane reached +18.6 ps and read -9.2 ps on the updated kit before the ECO's repair, +11.2 ps after it; top not reached (-141.8 ps on the installed kit, -173.5 ps on the updated one before the ECO's repair) | `runs/eco.rst` Sections 11, 12 and 15 |
 | Banned cells | none after the ECO | lane 0 after the kit-update ECO (82 swapped); top 0 (none to swap: the top maps to LVT and RVT) | `eco/check_swap.sh`, `scripts/banned_cells.tcl`, `runs/eco.rst` |
@@ -95,17 +95,22 @@ port inputs only) and port skew (64.2 ps) fail.
 The RTL at the head has no finished layout. Its latest build from the
 committed files, lane run 18 and top run 34 at f39d3ba (`runs/closure.rst`
 Section 26), started the top on the views of the lane's clock-tree stage so
-that the two levels ran side by side. Lane run 18 routed with 0 violations
-and reads, before repair, setup +17.4 ps at SS and hold -89.8 ps at FF on
-1,265 endpoints; its first repair round was routing when this was recorded.
-Top run 34's global route has no overflow, and the flow's report after it
-reads setup -187.8 ps at SS (TNS -13.12 ns), worst a score-table write path
-into a score bank behind a buffer that drives 65.4 fF; its detailed route
-was running when this was recorded. So neither level of the RTL at the head
-is repaired or signed off, and flat timing has not run on a repaired pair.
-Earlier builds of that RTL (top runs 31 and 33, `runs/closure.rst` Sections
-22 to 25) routed with 0 violations and were lost with their build folders
-before their repair rounds ended.
+that the two levels ran side by side. Both routed with 0 violations. Before
+repair, lane run 18 reads setup +17.4 ps at SS and hold -89.8 ps at FF on
+1,265 endpoints, and top run 34, against the routed lane's views, setup
+-29.5 ps at SS on 6 endpoints, hold -49.9 ps at FF on 264 and 17 slew pins.
+But top run 34 is not a layout that can go with lane run 18: the
+clock-tree stage's abstract stops 0.247 um inside the lane's south and north
+edges, and six top nets run over lane run 18's own wires there (31
+overlapping segments, `scripts/analysis/lane_edge_wires.py`). The committed
+flow writes the top's views from the routed lane, whose abstract blocks
+them; these nets need routing again by an ECO before the top's DRC and LVS
+can pass. The repair rounds of both levels were running when this was
+recorded. So neither level of the RTL at the head is repaired or signed
+off, and flat timing has not run on a repaired pair. Earlier builds of that
+RTL (top runs 31 and 33, `runs/closure.rst` Sections 22 to 25) routed with
+0 violations and were lost with their build folders before their repair
+rounds ended.
 
 Open (`signoff/pending`, `runs/closure.rst`, `runs/eco.rst`):
 
